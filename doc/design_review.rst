@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and later by a second reading of the plan. Each
+row gives the failing case that was shown, its severity, the fix that went
+into the specification, and the test or run that covers it. A row whose test
+has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1
+     - Pair ``p`` connected to slice ``(p + t) mod 4`` delivers groups 0, 3,
+       2, 1, so every difference across a group edge uses the wrong
+       neighbour.
+     - high
+     - Pair ``p`` goes to slice ``(p - t) mod 4``; a slice starts where
+       ``(s + t) mod 4 = 0``.
+     - bench run ``formats`` (ramp and lane-index blocks, bit-exact packets)
+   * - R2
+     - Strict header, packet, header order holds header 1 of a two-block
+       burst until about 125 cycles after its first beat.
+     - high
+     - Headers and packets are two streams on ``m_axis`` told apart by
+       ``m_axis_tdest``; headers have priority.
+     - bench runs ``burst`` and ``workload`` (``header_latency_cycles`` at
+       most 90)
+   * - R3
+     - Accepting a block only with the sizer idle costs 12 cycles a block at
+       full rate (13.5 samples per cycle).
+     - high
+     - Block-start tag through the scaler and sizer, double-buffered sums,
+       ``in_ready`` raised early enough.
+     - bench run ``workload`` (``samples_per_cycle`` of 16.0)
+   * - R4
+     - At ``LANES = 2`` the period-4 rotation gives a group every 5 cycles.
+     - medium
+     - Rotation over single files at ``LANES = 2``.
+     - not applicable: only ``LANES = 4`` is built
+   * - R5
+     - The rate loop's "later block" test freezes at the 16-bit wrap.
+     - medium
+     - Block numbers compared modulo 2^16, later meaning 1 to 32767 ahead.
+     - bench run ``wrap``; model unit test of the comparison
+   * - R6
+     - An early or missing ``tlast``, or a core reset alone in mid-block,
+       hangs or misframes the input.
+     - high
+     - The ingress always fills 16 rows and discards through the next
+       ``tlast`` after a missing one; both set the framing error.
+     - bench runs ``framing`` and ``core_reset``; model unit tests of framing
+   * - R7
+     - The slice root gate had no reset term and dropped the wake too early.
+     - high
+     - Root gate enabled by work, by the reset pipeline on the ungated clock,
+       and by ``ctl_wake`` held while the block is read.
+     - bench run ``idle`` (first block after a long idle, bit-exact);
+       netlist simulation from random state is the sign-off gate simulation,
+       not run yet
+   * - R8
+     - A toggle crossing misloaded settings when one side was reset.
+     - high
+     - Four-phase request and acknowledge with a transfer register.
+     - bench runs ``ring_reset``, ``core_reset`` and ``ring_config`` (status
+       ``loads`` equals updates plus core reset exits)
+   * - R9
+     - About 1,500 signals crossed the middle of the spine.
+     - medium
+     - The north and south slice pairs' streams merge at each end; spine
+       width set from the cut count.
+     - global route of the top, not run yet
+   * - R10
+     - Four 64x64 register files do not fit in a column along the slice
+       edge.
+     - medium
+     - Two columns of two, one mirrored, facing a 10 to 12 um channel.
+     - floorplan check in CI (pin edges facing the channel)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - S1
+     - After FP32 data near ±1, all-zero blocks code to 136 bits whatever
+       the gain, so the loop raises the gain by about 2.9 octaves a step
+       until the next non-zero block saturates.
+     - high
+     - Zero blocks hold the loop; the gain is capped so that the last peak
+       scales to at most ``2^22``; integer blocks are held to unit gain or
+       less.
+     - bench run ``zeros``; model unit tests of the caps
+   * - S2
+     - With port budgets referred to the clock at its port, 450 ps of
+       insertion leaves 67 ps for the output path and a large input hold
+       deficit.
+     - medium
+     - Port budgets are referred to the mean clock arrival at the port
+       registers, and the stream registers are held within 30 ps of it.
+     - sign-off timing with propagated clocks (port budgets and skew at port
+       registers), not run yet
+   * - S3
+     - After a core reset alone, a receiver that was not reset pairs new
+       packets with old headers.
+     - high
+     - The first header after a core reset carries a restart bit, and the
+       receiver discards unpaired headers and any unfinished packet.
+     - bench run ``core_reset`` (restart bit on exactly that header)
+   * - S4
+     - A static version mask changes the choice of blocks already in
+       flight.
+     - medium
+     - The version mask travels with the block's first group, as the gain
+       and format do.
+     - bench run ``ring_config`` (mask changed while blocks are in flight)
+   * - S5
+     - A ring reset during a settings transfer can change the bus while the
+       core loads it.
+     - medium
+     - The transfer register has no reset and is written only while request
+       and acknowledge are both low; a pending update waits.
+     - bench runs ``ring_reset`` and ``ring_config``

@@ -1,0 +1,419 @@
+Scheelite-NCE specification
+===========================
+
+Scheelite-NCE compresses numerical operands on the write path of one DDR5
+channel controller. It takes 256-sample blocks of int16, int32 or FP32 lanes on
+a 512-bit AXI4-Stream, scales each block to fixed point by a gain that a rate
+loop sets, finds which of four versions of the block codes smallest, and sends
+a header and a block-floating-point packet for every block, in block order, on
+a 256-bit AXI4-Stream. The process is ASAP7 and the core clock is 1.1 GHz
+(909 ps). The coding method follows "Universal Numerical Encoder and Profiler
+Reduces Computing's Memory Wall with Software, FPGA, and SoC Implementations"
+(Wegener), Sections 5 and 6, with one difference: the version is chosen for the
+same block, not a block late, so every slice stages its block before coding it.
+
+The design has two levels. ``nce_top`` holds the input buffer, the dealer, the
+rate loop, the egress and the configuration ring in a vertical spine, and four
+copies of the hardened partition ``nce_slice`` (``u_slice0`` to ``u_slice3``)
+do the coding. The ports, registers and handshakes are tabulated in the
+interface document, and the ring's register map in the register map document.
+The Python reference model in ``model/`` implements every rule below bit for
+bit and is the source of the testbench's expected results.
+
+Targets
+-------
+
+=====================================  =======================================
+item                                   target
+=====================================  =======================================
+core clock ``core_clk``                909 ps (functional), 10 ns (scan shift)
+ring clock ``ring_clk``                8 ns, asynchronous to ``core_clk``
+corner                                 SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+uncertainty                            27 ps setup, 8 ps hold
+stream port budgets                    410 ps input, 365 ps output
+ring port budgets                      4 ns input and output
+throughput                             16 samples per cycle (70.4 GB/s)
+header latency                         90 cycles from a block's first beat
+clock insertion and skew               600 ps and 100 ps, flat over both levels
+SLVT share                             25% of cells at most
+idle and quarter-load power            15% and 40% of full-load cell power
+clock gating                           90% of flops behind leaf gates
+static IR drop                         3% per rail at 1.25 times full load
+=====================================  =======================================
+
+Data flow
+---------
+
+Input formats
+~~~~~~~~~~~~~
+
+A beat of ``s_axis_tdata`` carries 16 lanes of 32 bits, lane ``j`` in bits
+``32j+31:32j``. Sixteen beats make a block of 256 samples, sample ``16b+j`` in
+lane ``j`` of beat ``b``. The format of a block is taken from ``s_axis_tuser``
+of its first beat and applies to the whole block.
+
+======  ========  =================================================
+tuser   format    sample value
+======  ========  =================================================
+0       int16     the low 16 bits of the lane, sign extended
+1       int32     the lane as a signed 32-bit integer
+2       FP32      the lane as an IEEE 754 single-precision number
+3       int32     reserved; scaled as int32, and the header carries 3
+======  ========  =================================================
+
+Framing
+~~~~~~~
+
+The ingress always fills a buffer slot with 16 rows. If ``s_axis_tlast`` comes
+on beat ``b`` < 15, the block is closed there, rows ``b+1`` to 15 are written
+with zeros while ``s_axis_tready`` is low, and the sticky framing error is set.
+If beat 15 comes without ``tlast``, the block is closed there, every following
+beat up to and including the next one with ``tlast`` is accepted and
+discarded, and the framing error is set. A core reset alone in the middle of a
+block therefore looks, after the reset, like a block with an early ``tlast``,
+and framing is in step again from the next block.
+
+Input buffer and dealing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input buffer is eight 128x64 register files in four pairs. Pair ``p``
+holds lanes ``4p`` to ``4p+3``, so one pair row is a group of four samples. The
+buffer has eight slots of 16 rows, and beat ``b`` of a block in slot ``k`` is
+written to row ``16k+b`` of all eight files in one cycle. Blocks take slots in
+turn (0 to 7) and slices in turn (0 to 3), so slot ``k`` always feeds slice
+``k mod 4``. A slot is free again once its slice has read its last group.
+
+In cycle ``t`` the rotating crossbar connects pair ``p`` to slice
+``(p - t) mod 4``, so slice ``s`` reads pair ``(s + t) mod 4`` and walks the
+pairs in the order 0, 1, 2, 3. Every pair is read by exactly one slice in every
+cycle. A slice starts a block in a cycle with ``(s + t) mod 4 = 0`` and then
+takes group ``g`` of the block from row ``g div 4`` of pair ``g mod 4``, so
+groups reach it in order. If the row that a slice needs has not been written,
+the slice skips that turn and tries again four cycles later. A read enable is
+raised only for a group that a slice takes. The first group of a block carries
+the block's number, format, gain and version mask to the slice, so settings
+that change while the block is in flight never reach it.
+
+A slice takes the first group of its next block in the cycle after the last
+group of its previous one. It reports ``in_ready`` when it can accept one more
+block, counting every block whose first group it has received: it must then
+have a staging half that will be free and a header-queue entry. The dealer
+looks at ``in_ready`` only when it chooses the next block for a slice, which is
+at least 60 cycles after the previous choice for that slice, so the flag
+always includes the previous block.
+
+Scaling
+~~~~~~~
+
+The gain is kept as its base-2 logarithm ``G``, a signed 13-bit number with
+four fraction bits (``-256.0`` to ``255.9375``). With ``G = 16 i + f``
+(``0 <= f < 16``) the multiplier is ``M[f] = round(256 * 2^(f/16))``:
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+f      0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+M[f]   256  267  279  292  304  318  332  347  362  378  395  412  431  450  470  490
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Each sample is reduced to a sign ``s``, an unsigned magnitude ``A`` of 32 bits
+at most and a shift ``k``:
+
+- integer formats: ``A = |x|`` and ``k = i - 8``;
+- FP32 with biased exponent ``e`` and fraction ``m``: ``A = 2^23 + m`` and
+  ``k = e - 158 + i``, for ``1 <= e <= 254``. Zeros and denormals (``e = 0``)
+  and NaN scale to 0, and infinities to full scale with their sign.
+
+Then ``P = A * M[f]`` (41 bits), and the scaled magnitude is ``P << k`` for
+``k >= 0`` and ``(P + 2^(-k-1)) >> -k`` for ``k < 0`` (round half away from
+zero). It saturates at ``2^23 - 1``, and the sign is applied last, so scaled
+samples ``q`` lie in ``-(2^23 - 1)`` to ``2^23 - 1``. Two examples: int16
+``-3`` at ``G = 24`` (``i = 1``, ``f = 8``) gives ``P = 1086``, ``k = -7`` and
+``q = -8``; FP32 ``1.0`` at ``G = 160`` gives ``q = 2^10 = 1024``.
+
+The scaler also reports each block's unscaled peak ``p``: the smallest integer
+with ``|x| < 2^p`` for every sample that counts. Integer samples count when
+non-zero (``p`` is the bit length of the largest magnitude, 1 to 32), FP32
+samples when finite, non-zero and normal (``p = e - 126``, so -125 to 128). A
+block in which no sample counts is a zero block.
+
+Versions and exponents
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``q(i)`` taken as 0 for ``i < 0``, the four versions are:
+
+=========  ====================================  ===========
+version    value at sample ``i``                  widest
+=========  ====================================  ===========
+0 raw      ``q(i)``                               24 bits
+1          ``q(i) - q(i-1)``                      25 bits
+2          ``q(i) - 2 q(i-1) + q(i-2)``           26 bits
+3          ``q(i) - q(i-2)``                      25 bits
+=========  ====================================  ===========
+
+The width ``w(v)`` of a value is the smallest ``n`` with
+``-2^(n-1) <= v <= 2^(n-1) - 1``, and 0 for ``v = 0``; so ``w(-1) = 1``,
+``w(1) = 2`` and ``w(-4) = 3``. A group's exponent ``E`` is the largest width
+of its four members, 0 to 26.
+
+Exponent tokens
+~~~~~~~~~~~~~~~
+
+Exponents are coded in 4-bit and 8-bit tokens, as joint exponent encoding in
+the reference paper (Section 6), in this exact form:
+
+- the exponent of group 0 goes in an escape;
+- after that, at exponent ``E(k)``, if ``E(k) - E(k-1)`` and
+  ``E(k+1) - E(k)`` both lie in -1 to +1, one pair token
+  ``3 (E(k) - E(k-1) + 1) + (E(k+1) - E(k) + 1)`` (0 to 8) codes both, and
+  coding goes on at ``E(k+2)``;
+- otherwise ``E(k)`` goes in an escape and coding goes on at ``E(k+1)``;
+- the last group (``k = 63``), when it is left alone, goes in a pair token
+  with a second difference of 0 if ``E(63) - E(62)`` lies in -1 to +1, and in
+  an escape otherwise.
+
+An escape is 8 bits: the nibble ``14 + E[4]`` followed by the nibble
+``E[3:0]``. Nibbles 9 to 13 are never sent. A decoder stops after 64
+exponents.
+
+Packet layout
+~~~~~~~~~~~~~
+
+A packet is a bit stream written LSB first into 256-bit words: bit ``n`` of the
+stream is bit ``n mod 256`` of word ``n div 256``. Each token and each mantissa
+is written LSB first, and a nibble's bit 0 first. For each group in order, the
+token that carries its exponent comes first, when the group starts a token,
+and then the group's four mantissas, member 0 first, each the low ``E`` bits of
+the member's two's complement value. A pair token therefore precedes the
+mantissas of both groups that it codes. The last word is padded with zeros.
+
+The packet length in bits is ``L = sum of token bits + 4 * sum of E``. It is
+at least 136 (a zero block: one escape and 32 pair tokens) and at most 7,000,
+so a packet is 1 to 28 words. A block with every exponent at 26 codes in
+6,792 bits, and the worst case mixes escapes with exponents of 26.
+
+Choice
+~~~~~~
+
+The sizer computes ``L`` for all four versions as the groups arrive. The
+enabled version with the smallest ``L`` wins, and a tie goes to the lower
+version number. The version mask arrives with the block (bit ``v`` enables
+version ``v``), and a mask of 0 enables version 0 alone. The coder then reads
+the block back from staging and codes only the chosen version, and the packet
+must have exactly the header's ``L``; an assertion checks it.
+
+Header
+~~~~~~
+
+A header is one 256-bit beat with ``m_axis_tdest = 1`` and ``m_axis_tlast = 1``.
+
+==========  ======================================================
+bits        field
+==========  ======================================================
+15:0        block number, wrapping
+17:16       format (tuser of the block's first beat)
+19:18       version
+20          restart: the first header after a core reset
+31:21       0
+44:32       gain ``G``, signed
+47:45       copies of bit 44
+60:48       packet length ``L`` in bits
+63:61       0
+68:64       packet length in words, ``ceil(L / 256)``
+255:69      0
+==========  ======================================================
+
+Output order
+~~~~~~~~~~~~
+
+Headers and packets share ``m_axis`` as two streams, each in block order,
+told apart by ``m_axis_tdest`` (1 for a header, 0 for packet words). A packet
+ends with ``m_axis_tlast`` on its last word. A header beat may be placed
+between two words of an earlier block's packet, and has priority over packet
+words. The packet of block ``n`` never starts before header ``n`` has left.
+Packet words go out as they become ready.
+
+A receiver pairs the ``n``-th header with the ``n``-th packet. When a header
+has the restart bit set, the receiver must first discard every header whose
+packet has not started and any packet without its ``tlast``, because a core
+reset drops the blocks in flight. The restart header itself belongs to the
+first packet after the reset.
+
+Rate loop
+~~~~~~~~~
+
+Sizes are compared as base-2 logarithms with four fraction bits. For
+``x >= 1`` with ``h = floor(log2 x)``, let ``r`` be the four bits below the
+leading one (``(x >> (h-4)) & 15``, or ``(x << (4-h)) & 15`` for ``h < 4``);
+then ``LOG(x) = 16 h + T[r]`` with
+``T = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15``
+(``round(16 log2(1 + r/16))``), and ``LOG(0) = 0``.
+
+When a slice finishes sizing block ``m``, coded with gain ``G(m)``, it reports
+``m``, ``G(m)``, ``L``, the peak ``p`` and the zero flag. The loop takes the
+result unless it is a zero block, or it has already taken a result and ``m``
+is not later than that result's block (later means 1 to 32767 ahead, modulo
+2^16). When two or more results arrive in one cycle it considers only the
+latest block's. Taking a result sets
+
+- the block size ``S = 256 (1 + ceil(L / 256))``, counting the header beat
+  and the padding;
+- the loop state ``Z = clamp(G(m) + ((LOG(B) - LOG(S)) >>> K), Gmin, Gmax)``,
+  where ``B`` is the target in bits per block and ``>>>`` is an arithmetic
+  shift (rounding down);
+- the peak ``P = p``.
+
+A block dealt before the loop has taken any result since reset starts from
+``Ginit``. Any other block starts from ``min(Z, 16 (22 - P))``, so that the
+last peak scales to at most ``2^22`` and leaves a bit of headroom. In both
+cases an integer block is then limited to ``G <= 0``, because above unit gain
+an integer only gains zero low bits, and last the gain is clamped to ``Gmin``
+to ``Gmax``. When several results arrive in one cycle, only the latest block's
+is considered, and if that one is a zero block nothing is taken. New settings
+keep the loop state and apply from the next block dealt. A block takes
+the loop state formed from the last result that reached the top at least
+three cycles before the block's first group is read. A target of 2.2:1 is
+``B = 8192 / 2.2 = 3724``.
+
+Zero blocks hold the loop because their size does not depend on the gain:
+after 100 zero blocks the gain is where it was, and the next non-zero block is
+coded as the one before them was.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring is a 96-bit shift register on ``ring_clk`` from ``ring_in`` to
+``ring_out``. While ``ring_shift`` is high, each ring clock moves it one bit
+toward ``ring_out``, taking ``ring_in`` at bit 95; ``ring_out`` is bit 0. A
+cycle with ``ring_update`` high copies the shift register into the settings
+registers, and one with ``ring_capture`` high loads the shift register from
+the status snapshot. Update uses the shift register as it was before the
+edge, and capture takes priority over shift. The fields are in the register
+map document.
+
+Settings cross to ``core_clk`` through a transfer register that has no reset
+and is written only while the request and the synchronized acknowledge are
+both low. The ring writes it and raises the request in one cycle, after each
+update, and also when a synchronized level from the core says that the core
+has left reset and holds no settings. The core loads the transfer register on
+a rising synchronized request and raises its acknowledge; the ring drops the
+request after the acknowledge, and the core drops the acknowledge after the
+request. An update that arrives while a transfer is under way is kept pending
+and sent when the handshake is complete. The core applies new settings to
+every block dealt after the load, and takes the first block number only at
+the first load after a core reset.
+
+Status crosses the other way through a snapshot register, also without reset,
+that the core refreshes whenever its request and the synchronized acknowledge
+are both low. The ring copies it on a rising synchronized request. The status
+is therefore at most about 60 ring cycles old when it is captured.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through two-stage synchronizers, one for each clock. Core flops use
+a synchronous reset from the synchronizer, pipelined into each slice, so that
+every core flop except the synchronizers can be a scan flop. No port accepts a
+transfer while the logic behind it is in reset: ``s_axis_tready`` and
+``m_axis_tvalid`` are forced low by the asynchronous reset itself, and the
+ring ignores ``ring_shift``, ``ring_update`` and ``ring_capture``.
+
+A core reset alone clears all core state and drops the blocks in flight,
+including headers and packets not yet sent. The settings stay in the ring.
+When the reset ends, the core asks for them and keeps ``s_axis_tready`` low
+until it has them, the block number restarts at the ring's first block
+number, and the first header carries the restart bit.
+
+A ring reset alone sets the ring's registers, its shift register and its
+status copy to their defaults and drops a pending request. A load that the
+core has already seen requested may still complete, because the transfer
+register has no reset and holds its value. Otherwise the core keeps its
+settings until the next update.
+
+Throughput and latency
+----------------------
+
+At four samples per cycle a slice takes a block every 64 cycles, so four
+slices take 16 samples per cycle. Every slice is then busy in every cycle and
+runs its blocks back to back. The output carries 256 bits per cycle, and at a
+ratio of 2.2:1, headers and padding counted, a block needs 14.6 output beats
+in its 16 cycles.
+
+The testbench prints ``FIGURE samples_per_cycle``, the input samples accepted
+divided by the cycles from the first to the last accepted beat of the
+full-load run with ``m_axis_tready`` high, and ``FIGURE
+header_latency_cycles``, the worst cycles from a block's first input handshake
+to its header handshake over every block whose slice is free when it arrives,
+with ``m_axis_tready`` high. The budget for that latency is:
+
+==========================================================  ======  =====
+step                                                        cycles  total
+==========================================================  ======  =====
+s_axis register and buffer write                            2       2
+crossbar phase, worst case                                  3       5
+register-file read, output, crossbar and slice registers    4       9
+remaining 63 groups                                         63      72
+scaler                                                      2       74
+versions and exponents                                      2       76
+token cost, block sums, choice                              3       79
+header out of the slice, egress, m_axis register            3       82
+==========================================================  ======  =====
+
+That leaves 8 of the 90 cycles. The packer's fill pointer, an 8-bit add and
+the word-boundary select, closes in one cycle, and the shift that follows it
+is pipelined.
+
+Only ``LANES = 4`` is built. The accepted value 2 would read a block in 128
+cycles and halve the throughput, and 3 would split a group across cycles.
+
+Clocks and clock gating
+-----------------------
+
+``core_clk`` enters at the south-west corner. The top's trunk runs along the
+south margin to the foot of the spine, up the spine, and out to the four
+slice clock pins at the middle of each slice's spine-facing edge. The top's
+flops and register files are leaves of the same trunk. The budget is 300 ps
+from the port to a slice clock pin and 250 ps inside a slice, which leaves
+50 ps of the 600 ps limit.
+
+Port budgets are counted from the mean arrival of ``core_clk`` at the port
+registers, which is how the integrator balances the controller's clock spine
+against this block. Insertion delay therefore does not consume them, and the
+skew among the stream registers is held to 30 ps instead.
+
+Each slice has one root clock gate at its clock pin, enabled while the slice
+has work, while its reset pipeline runs, and while ``ctl_wake`` is high. The
+top raises ``ctl_wake`` when a block is waiting for the slice and holds it
+while the block is being read, so the first group always finds the slice
+clock running. The slice's reset pipeline and its wake register run on the
+ungated clock. Leaf gates enable register banks by stage valid, or by reset,
+and each register-file clock is gated by its own enable. At idle no register
+file is enabled and the slice clocks are stopped. ``ring_clk`` has its own
+small tree in the top.
+
+Test
+----
+
+Every core flop but the synchronizers is a scan flop. There are 8 chains per
+slice and 8 in the top, one of them on ``ring_clk``, none longer than 700
+flops and none ending on a synchronizer's first stage. Shift runs at 100 MHz
+on both clocks with ``scan_en`` and ``test_mode`` high. ``test_mode`` enables
+every clock gate and bypasses the reset synchronizers. The scan ports stand in
+the RTL with outputs tied low until the flow stitches the chains.
+
+Slice port budgets
+------------------
+
+Every slice port is registered on both sides of the boundary, so a path
+across it is a clock-to-output, a wire across the channel and a setup. The top
+and the slice each get half of the 909 ps period less the 27 ps uncertainty.
+The slice's inputs are constrained as arriving 300 ps after the mean clock at
+its registers and its outputs as needed 300 ps before the next edge, which
+leaves each side over 500 ps for its own part of the path.
+
+Power and IR drop
+-----------------
+
+IR drop is at most 3% per rail at 1.25 times full-load power, so 2.4% at the
+full-load power that sign-off computes. The slice and top drops add, so the
+slice gets 0.5% and the top 1.9%. Register files draw 1.4 mW (128x64) and
+0.9 mW (64x64) each at full access. Power is taken at SS, 0.63 V and 100 C.
