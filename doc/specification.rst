@@ -310,7 +310,12 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
-released through two-stage synchronizers, one for each clock. Core flops use
+released through two-stage synchronizers, one for each clock, and one register
+that distributes the synchronous reset. A domain's logic therefore leaves
+reset on the third rising edge of its clock after the reset input rises, and
+acts on its inputs from the fourth. The ring, for example, ignores
+``ring_shift`` on the first three rising edges of ``ring_clk`` after
+``ring_rst_n`` rises and shifts on the fourth. Core flops use
 a synchronous reset from the synchronizer, pipelined into each slice, so that
 every core flop except the synchronizers can be a scan flop. No port accepts a
 transfer while the logic behind it is in reset: ``s_axis_tready`` and

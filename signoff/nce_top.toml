@@ -1,0 +1,73 @@
+include = "signoff/nce_top.limits.toml"
+design = "design.json"
+
+[vars]
+slice = "build/nce_slice/results/asap7/nce_slice/base"
+
+[files]
+synth = "build/nce_top/results/asap7/nce_top/base/1_2_yosys.v"
+odb = "build/nce_top/results/asap7/nce_top/base/3_3_place_gp.odb"
+gds = "build/nce_top/results/asap7/nce_top/base/6_final.gds"
+
+[timing]
+# ring and core crossings, and the reset assertion paths, are bounded to one core period
+max_delay_ns = 0.909
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nce_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "nce_slice"
+lef = "$slice/nce_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/nce_slice_slow.lib", typical = "$slice/nce_slice_typ.lib", fast = "$slice/nce_slice_fast.lib" }
+
+# Scan ports in functional mode take the stream budgets, chain 7 the ring's
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.365]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
+
+# Ring and core handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring*settings_request", "u_config*settings_ack", "u_config*needs_settings", "u_config*status_request", "u_ring*status_ack"]
+reason = "request, acknowledge and level bits of the settings and status handshakes, each into a two-stage nce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring*settings_transfer", "u_config*status_snapshot"]
+reason = "held while their request is up; the core loads the transfer register on a rising synchronized request, and the ring copies the snapshot on a rising synchronized status request"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync and u_ring_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester drives both resets as inputs of their own clocks"
