@@ -63,16 +63,26 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
-# Scan enable and test mode are left free, so that repair sees the shift paths
-# too. They are timed as core inputs, and where they reach the ring, the
-# crossing bound below applies to them.
-set_input_delay {*}$core -max 410 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+# Scan enable is left free, so that repair sees the shift paths too. It is
+# timed as a core input without an outside delay: it fans out to every scan
+# flop, and sign-off times it in shift mode at 10 ns with its 4 ns budget.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Test mode is held at 0 as in the functional mode. It only bypasses the
+# reset synchronizers and opens the clock gates, and sign-off times it in
+# shift mode.
+set_case_analysis 0 [get_ports test_mode]
 
 # Bound both resets to one core period and drop their hold checks. They assert
 # asynchronously and are released through two-stage synchronizers.
 set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# The ring reset also forces ring_out low without a clock, so that path gets
+# one ring period, of which the output budget takes half as for the other
+# ring outputs.
+set_max_delay -ignore_clock_latency 8000 -from [get_ports ring_rst_n] -to [get_ports ring_out]
 
 # Bound every path between the clocks to one core period, with no hold check.
 # The clocks are asynchronous, and each such path ends on a synchronizer or on

@@ -1,0 +1,123 @@
+# Scheelite-NCE build: reference model, test cases and the implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+PYTHON ?= python3
+
+# The platform sets its own DONT_USE_CELLS, so ours goes on the command line.
+# Flops then map to DFFHQNx*, which the flow swaps for SDFHx*.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BUILD := $(CURDIR)/build
+SLICE_RESULTS := $(BUILD)/nce_slice/results/asap7/nce_slice/base
+SLICE_STAT := $(BUILD)/nce_slice/reports/asap7/nce_slice/base/synth_stat.txt
+TOP_RESULTS := $(BUILD)/nce_top/results/asap7/nce_top/base
+
+# Stage of the slice that the top's abstract is written from
+SLICE_ABSTRACT_SOURCE ?= 6_final
+
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: all model-test cases floorplan place \
+  slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
+  top-synth top-floorplan top-place top-cts top-route top-final \
+  clean-slice clean-top
+
+all: place
+
+# Reference model and test cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) tests/generate_cases.py
+
+# Outlines: the slice from its synthesis, the top from the slice abstract.
+# The flow does not track the numbers, so a new outline removes the old
+# floorplan to have it redone.
+$(BUILD)/nce_slice/floorplan.tcl: $(SLICE_STAT) flow/floorplan.py
+	$(PYTHON) flow/floorplan.py slice $(SLICE_STAT) $@
+	rm -f $(SLICE_RESULTS)/2_1_floorplan.odb
+
+$(BUILD)/nce_top/floorplan.tcl: $(SLICE_RESULTS)/nce_slice.lef flow/floorplan.py
+	$(PYTHON) flow/floorplan.py top $(SLICE_RESULTS)/nce_slice.lef $@ $(if $(SPINE_WIDTH),--spine-width $(SPINE_WIDTH))
+	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+
+floorplan: $(BUILD)/nce_slice/floorplan.tcl
+
+$(SLICE_STAT):
+	$(call orfs,nce_slice) synth
+
+# Slice
+slice-synth:
+	$(call orfs,nce_slice) synth
+
+slice-floorplan: slice-synth $(BUILD)/nce_slice/floorplan.tcl
+	$(call orfs,nce_slice) floorplan
+
+slice-place: slice-floorplan
+	$(call orfs,nce_slice) place
+
+slice-cts: slice-place
+	$(call orfs,nce_slice) cts
+
+slice-route: slice-cts
+	$(call orfs,nce_slice) route
+
+slice-final: slice-route
+	$(call orfs,nce_slice) finish
+
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) slice-place
+
+$(SLICE_RESULTS)/4_cts.odb:
+	$(MAKE) slice-cts
+
+$(SLICE_RESULTS)/5_route.odb:
+	$(MAKE) slice-route
+
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) slice-final
+
+# Slice abstract: one corner a session, since with both loaded the fast view
+# gets the slow clock-to-output
+SLICE_VIEWS := $(SLICE_RESULTS)/nce_slice.lef $(SLICE_RESULTS)/nce_slice_slow.lib $(SLICE_RESULTS)/nce_slice_fast.lib
+
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb
+	$(call orfs,nce_slice) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
+	$(call orfs,nce_slice) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
+
+slice-abstract: $(SLICE_VIEWS)
+
+# Top, with the slice as a hardened block
+top-synth: $(SLICE_VIEWS)
+	$(call orfs,nce_top) synth
+
+top-floorplan: top-synth $(BUILD)/nce_top/floorplan.tcl
+	$(call orfs,nce_top) floorplan
+
+top-place: top-floorplan
+	$(call orfs,nce_top) place
+
+top-cts: top-place
+	$(call orfs,nce_top) cts
+
+top-route: top-cts
+	$(call orfs,nce_top) route
+
+top-final: top-route
+	$(call orfs,nce_top) finish
+
+# Both levels through placement, the top on an abstract of the placed slice
+place: slice-place
+	$(MAKE) top-place SLICE_ABSTRACT_SOURCE=3_place
+
+clean-slice:
+	rm -rf $(BUILD)/nce_slice
+
+clean-top:
+	rm -rf $(BUILD)/nce_top

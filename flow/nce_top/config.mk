@@ -1,0 +1,87 @@
+# Top: spine logic and input buffer, with four nce_slice partitions
+
+NCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+NCE_SCRIPTS = $(NCE_ROOT)/flow/scripts
+SLICE_RESULTS = $(NCE_ROOT)/build/nce_slice/results/asap7/nce_slice/base
+
+export DESIGN_NAME = nce_top
+export DESIGN_NICKNAME = nce_top
+export PLATFORM = asap7
+
+# nce_slice comes from its Liberty view alone, as a black box. Its RTL stays
+# out, because the frontend would otherwise elaborate the slice's submodules.
+export VERILOG_FILES = $(addprefix $(NCE_ROOT)/rtl/, \
+  nce_top.sv \
+  nce_ring.sv \
+  nce_config.sv \
+  nce_ingress.sv \
+  nce_input_buffer.sv \
+  nce_dealer.sv \
+  nce_rate_loop.sv \
+  nce_egress.sv \
+  nce_sync.sv \
+  nce_reset_sync.sv \
+  nce_regfile_128x64.sv \
+  nce_clock_gate.sv)
+export SDC_FILE ?= $(NCE_ROOT)/constraints/nce_top_flow.sdc
+export NCE_SDC_FILE = $(SDC_FILE)
+
+# Register files and the slice abstract
+export ADDITIONAL_LEFS = \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(SLICE_RESULTS)/nce_slice.lef
+export ADDITIONAL_LIBS = \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SLICE_RESULTS)/nce_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SLICE_RESULTS)/nce_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SLICE_RESULTS)/nce_slice_fast.lib
+export ASAP7_USE_VT = RVT LVT
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export FLOORPLAN_NUMBERS ?= $(WORK_HOME)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(NCE_SCRIPTS)/outline.tcl
+# The platform sets MAKE_TRACKS after this file, so ours needs override.
+override export MAKE_TRACKS = $(NCE_SCRIPTS)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(NCE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(NCE_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(NCE_SCRIPTS)/top_pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NCE_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk 7 ring_clk 1
+export PRE_IO_PLACEMENT_TCL = $(NCE_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY = 0.62
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(NCE_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export OR_SEED = 7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_layer_rc.tcl

@@ -1,0 +1,33 @@
+# Top power grid: the slice grid in the spine, M7 straps over the die that
+# meet the slices' M6 pins, and M8 and M9 meshes under the bumps
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# pdngen's default cut arrays break the deck's via spacing on V6 and V8.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: their M6 straps are their supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells nce_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# Input-buffer register files
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_connect -grid register_files -layers {M4 M5}
