@@ -22,12 +22,16 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all model-test cases floorplan place \
+.PHONY: all ci pictures model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
   clean-slice clean-top
 
 all: place
+
+# Checks of every landing, the test command of the README
+ci:
+	bash checks/ci.sh
 
 # Reference model and test cases
 model-test:
@@ -58,6 +62,9 @@ slice-synth:
 
 slice-floorplan: slice-synth $(BUILD)/nce_slice/floorplan.tcl
 	$(call orfs,nce_slice) floorplan
+
+slice-global-place: slice-floorplan
+	$(call orfs,nce_slice) 3_3_place_gp
 
 slice-place: slice-floorplan
 	$(call orfs,nce_slice) place
@@ -121,3 +128,15 @@ clean-slice:
 
 clean-top:
 	rm -rf $(BUILD)/nce_top
+
+# Layout pictures of the placed levels, committed with the run records
+PICTURES := runs/img
+picture = \
+  PICTURE_ODB=$(1) PICTURE_DEF=$(BUILD)/picture/$(2).def openroad -no_splash -exit flow/scripts/write_def.tcl && \
+  klayout -zz -rd source=$(BUILD)/picture/$(2).def -rd picture=$(PICTURES)/$(2).png -rd size=$(3) -rd lefs="$(4)" -r flow/layout_picture.py
+
+pictures:
+	mkdir -p $(BUILD)/picture $(PICTURES)
+	$(call picture,$(SLICE_RESULTS)/3_place.odb,nce_slice_place,700,)
+	$(call picture,$(TOP_RESULTS)/3_place.odb,nce_top_place,700,$(SLICE_RESULTS)/nce_slice.lef)
+

@@ -144,6 +144,26 @@ outside = [m.getName() for m in macros
            if box(m)[0] < core[0] - 1e-3 or box(m)[1] < core[1] - 1e-3 or box(m)[2] > core[2] + 1e-3 or box(m)[3] > core[3] + 1e-3]
 check("macros in core", not outside, f"{len(macros)} macros, outside: {outside}")
 
+# Macros legal: on the manufacturing grid and apart from each other
+grid = db.getTech().getManufacturingGrid()
+off_grid = [m.getName() for m in macros if m.getLocation()[0] % grid or m.getLocation()[1] % grid]
+overlaps = []
+for i, first in enumerate(macros):
+    a = box(first)
+    for second in macros[i + 1:]:
+        b = box(second)
+        if a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3:
+            overlaps.append((first.getName(), second.getName()))
+check("macros legal", not off_grid and not overlaps, f"off the {grid}-unit grid: {off_grid}, overlapping: {overlaps}")
+
+# Every supply pin of every instance on a supply net
+unconnected = []
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+            unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+check("supplies", not unconnected, f"{len(unconnected)} unconnected supply pins {unconnected[:3]}")
+
 # Keep-outs: no placement row within the halo of a macro
 halo_x = float(config_value(config, "MACRO_ROWS_HALO_X") or 0)
 halo_y = float(config_value(config, "MACRO_ROWS_HALO_Y") or 0)

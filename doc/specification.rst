@@ -357,13 +357,15 @@ s_axis register and buffer write                            2       2
 crossbar phase, worst case                                  3       5
 register-file read, output, crossbar and slice registers    4       9
 remaining 63 groups                                         63      72
-scaler                                                      2       74
-versions and exponents                                      2       76
-token cost, block sums, choice                              3       79
-header out of the slice, egress, m_axis register            3       82
+scaler                                                      3       75
+versions and exponents                                      3       78
+token cost, block sums, choice                              3       81
+header out of the slice, egress, m_axis register            3       84
 ==========================================================  ======  =====
 
-That leaves 8 of the 90 cycles. The packer's fill pointer, an 8-bit add and
+That leaves 6 of the 90 cycles. The scaler and the version stage each took a
+third register after the first placement, where the multiply and the
+second-difference widths missed the period at the slow corner. The packer's fill pointer, an 8-bit add and
 the word-boundary select, closes in one cycle, and the shift that follows it
 is pipelined.
 

@@ -48,8 +48,9 @@ table.hex     one block at one gain: version v in bits 80v+79:80v as
 The config words are: 0 to 7 the first settings (enable, version mask, loop
 shift, target bits, initial gain, minimum gain, maximum gain, first block),
 8 beats, 9 expected blocks, 10 lowest gain in the table, 11 gains per block,
-12 first expected block after a core reset, 13 to 15 the beats at which the
-run's events happen, 16 to 23 a second settings set and 24 to 31 a third.
+12 first expected block after a core reset, 13 to 15 the beats or blocks at
+which the run's events happen, 16 to 23 a second settings set and 24 to 31 a
+third.
 Table line b * count + i holds block b at gain lowest + i.
 """
 
@@ -80,6 +81,133 @@ def smooth(rng, amplitude, cycles):
     phase = rng.uniform(0, 2 * np.pi)
     wave = amplitude * np.sin(2 * np.pi * cycles * index / SAMPLES + phase)
     return fp32(wave + rng.normal(0.0, amplitude / 4096, SAMPLES))
+
+
+def signed_of_width(rng, bits):
+    """A random value whose two's complement width is exactly bits."""
+    if bits == 0:
+        return 0
+    if bits == 1:
+        return -1
+    if rng.integers(0, 2):
+        return int(rng.integers(1 << (bits - 2), 1 << (bits - 1)))
+    return -int(rng.integers((1 << (bits - 2)) + 1, (1 << (bits - 1)) + 1))
+
+
+# blocks whose largest sample sits on one member position
+
+PEAK_SPECIALS = [0x7FC00000, 0xFFC00001, 0x7F800000, 0x807FFFFF, 0x00000001, 0x80000000]
+
+
+def peak_block(rng, fmt, member, peak, value=None, specials=False):
+    """Small samples and one sample of peak p at member position 4g + member,
+    so that the block's peak rests on that position alone. Some groups are
+    zero, always the one after the large sample's and never the last."""
+    group = int(rng.integers(0, 64))
+    index = 4 * group + member
+    sign = 1 if rng.integers(0, 2) else -1
+    quiet = {int(g) for g in rng.choice(63, 8, replace=False)} | {group + 1}
+    quiet -= {group, 63}
+    if fmt == FP32:
+        body = rng.normal(0.0, 64.0, SAMPLES)
+        body[index] = sign * rng.uniform(2.0 ** (peak - 1), 2.0 ** peak * 0.999)
+        for g in quiet:
+            body[4 * g:4 * g + 4] = 0.0
+        lanes = fp32(body)
+        if specials:
+            for n, special in enumerate(PEAK_SPECIALS):
+                lanes[4 * int(rng.integers(0, 64)) + (member + 1 + n % 3) % 4] = special
+    else:
+        body = rng.integers(-64, 64, SAMPLES)
+        if value is None:
+            value = sign * int(rng.integers(1 << (peak - 1), 1 << peak))
+        body[index] = value
+        for g in quiet:
+            body[4 * g:4 * g + 4] = 0
+        lanes = ints(body)
+
+    others = [0 if i % 4 == member else lane for i, lane in enumerate(lanes)]
+    if nce.block_peak(lanes, fmt) != (peak, False) or nce.block_peak(others, fmt)[0] > peak - 8:
+        raise AssertionError("peak block does not rest on its member")
+    return lanes
+
+
+# blocks that code smallest in one version and end in a chosen token layout
+
+ENDINGS = ["pair", "escape, lone pair", "escape, escape", "pair, lone pair", "pair, escape"]
+BODY_TOP = [20, 14, 8, 14]
+TAIL_TOP = [24, 25, 26, 25]
+
+
+def ending_of(plan):
+    """Token layout of groups 62 and 63."""
+    bits62 = plan[62][1]
+    bits63 = plan[63][1]
+    if bits62 == 4:
+        return "pair"
+    first = "escape" if bits62 == 8 else "pair"
+    return first + (", lone pair" if bits63 == 4 else ", escape")
+
+
+def coded_block(rng, version, ending, gain=160):
+    """FP32 lanes that scale exactly at the gain (a multiple of 16), code
+    smallest as the version and end in the given token layout of that
+    version."""
+    for _ in range(5000):
+        top = BODY_TOP[version] if rng.integers(0, 2) else TAIL_TOP[version]
+
+        def near(e):
+            return int(min(max(e + int(rng.integers(-1, 2)), 0), top))
+
+        def far(e):
+            return int(rng.choice([x for x in range(top + 1) if abs(x - e) >= 2]))
+
+        # body walks in small steps with jumps
+        exponent = int(rng.integers(0, BODY_TOP[version] + 1))
+        exps = []
+        for _ in range(60):
+            exps.append(exponent)
+            if rng.uniform() < 0.7:
+                exponent = min(max(exponent + int(rng.integers(-1, 2)), 0), BODY_TOP[version])
+            else:
+                exponent = int(rng.integers(0, BODY_TOP[version] + 1))
+
+        # group 60 escapes, so group 61 starts a token
+        exps.append(far(exps[59]))
+        if ending.startswith("pair,"):
+            exps.append(near(exps[60]))
+            exps.append(near(exps[61]))
+        elif ending == "pair":
+            exps.append(far(exps[60]))
+            exps.append(near(exps[61]))
+        elif ending == "escape, lone pair":
+            exps.append(far(exps[60]))
+            exps.append(far(exps[61]))
+        else:
+            exps.append(far(exps[60]))
+            exps.append(far(exps[61]) if rng.integers(0, 2) else near(exps[61]))
+        exps.append(far(exps[62]) if ending.endswith("escape") else near(exps[62]))
+
+        # one member at the group's exponent, the others at or below it
+        values = []
+        for e in exps:
+            widths = [int(rng.integers(0, e + 1)) for _ in range(4)]
+            widths[int(rng.integers(0, 4))] = e
+            values += [signed_of_width(rng, w) for w in widths]
+
+        q = nce.undo_version(values, version)
+        if max(abs(x) for x in q) > nce.FULL_SCALE:
+            continue
+        lanes = fp32(np.array(q, dtype=np.float64) * 2.0 ** (-(gain >> 4)))
+        if nce.scale_block(lanes, FP32, gain) != q:
+            raise AssertionError("coded block does not scale exactly")
+        if nce.choose(q, 0xF)[0] != version:
+            continue
+        found = ending_of(nce.token_plan(nce.group_exponents(nce.versions(q)[version])))
+        if found != ending:
+            raise AssertionError(f"coded block ends as {found}, not {ending}")
+        return lanes
+    raise AssertionError(f"no block codes as version {version} ending in {ending}")
 
 
 # beat list with the first beat of every block
@@ -219,20 +347,40 @@ def run_workload():
 
 def run_burst():
     stream = Stream(12)
-    for _ in range(12):
-        stream.block(gauss(stream.rng), FP32)
-    a = settings(ginit=160, gmin=160, gmax=160, first=40)
-    write_run("burst", stream, [a], 160, 160)
+    rng = stream.rng
+
+    # At gain -151 full-scale int32 samples fit without saturation, and
+    # floats spread over 24 octaves run from below the rounding point of
+    # one unit up to 2^14.
+    for n in range(12):
+        if n % 3 == 1:
+            stream.block(ints(rng.integers(-2**31, 2**31, SAMPLES)), INT32)
+        else:
+            magnitude = 2.0 ** rng.uniform(0.0, 24.0, SAMPLES)
+            stream.block(fp32(magnitude * rng.choice([-1.0, 1.0], SAMPLES)), FP32)
+    a = settings(ginit=-151, gmin=-151, gmax=-151, first=40)
+    write_run("burst", stream, [a], -151, -151)
 
 
 def run_idle():
     stream = Stream(13)
+    rng = stream.rng
+
+    # At a gain of 2045, about 2^128, the smallest normals scale to a few
+    # units, while zeros, denormals and NaN must still give 0 and large
+    # values saturate. A quarter of the samples are such specials.
+    specials = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00400000, 0x80000100,
+                0x00800000, 0x80800000, 0x7FC00000, 0xFF800001, 0x7F800000, 0xFF800000,
+                0x3F800000, 0xC7000000]
     for _ in range(6):
-        stream.block(gauss(stream.rng), FP32)
-    a = settings(ginit=160, gmin=160, gmax=160, first=7)
+        lanes = fp32(rng.normal(0.0, 2.0**-117, SAMPLES))
+        for i in rng.choice(SAMPLES, SAMPLES // 4, replace=False):
+            lanes[i] = specials[int(rng.integers(0, len(specials)))]
+        stream.block(lanes, FP32)
+    a = settings(ginit=2045, gmin=2045, gmax=2045, first=7)
     b = list(a)
     b[0] = 0
-    write_run("idle", stream, [a, b], 160, 160, events=(0, 6000, 0))
+    write_run("idle", stream, [a, b], 2045, 2045, events=(0, 6000, 0))
 
 
 def run_quarter():
@@ -292,47 +440,91 @@ def run_formats():
     stream.block(fp32(np.full(SAMPLES, 2.0**-125)), FP32)
     stream.block(fp32(rng.normal(0.0, 2.0**20, SAMPLES)), FP32)
 
+    # Small samples and one large one, so that the loop state rises and the
+    # peak limit 16 (22 - p) sets the gain. Block n lands on slice n mod 4
+    # and the large sample moves through the member positions. The run ends
+    # with spare blocks, because a block's peak shows only in the gain of a
+    # later block.
+    edges = [-(1 << 22), (1 << 23) - 1, -(1 << 23) + 1, None]
+    for n in range(16):
+        fmt = [INT32, FP32, RESERVED][int(rng.integers(0, 3))]
+        stream.block(peak_block(rng, fmt, (n // 4 + 1) % 4, 23, value=edges[(n + n // 4) % 4],
+                                specials=True), fmt)
+    for n in range(32):
+        fmt = INT32 if (n // 4 + n // 16) % 2 else RESERVED
+        stream.block(peak_block(rng, fmt, (n // 4) % 4, 24), fmt)
+    for n in range(36):
+        stream.block(peak_block(rng, FP32, (n // 4) % 4, 24), FP32)
+
     a = settings(shift=1, ginit=0, gmin=-32, gmax=31, first=1000)
     write_run("formats", stream, [a], -32, 31)
 
 
 def run_backpressure():
     stream = Stream(16)
+    rng = stream.rng
     for _ in range(40):
-        stream.block(gauss(stream.rng), FP32)
+        stream.block(gauss(rng), FP32)
+
+    # mixed formats offered at full rate into a stalled output
+    stall_from = len(stream.beats) // BEATS
+    for _ in range(40):
+        fmt = int(rng.integers(0, 4))
+        if fmt == FP32:
+            lanes = gauss(rng)
+        elif fmt == INT16:
+            lanes = ints(rng.integers(-32768, 32768, SAMPLES))
+        else:
+            lanes = ints(rng.integers(-2**20, 2**20, SAMPLES))
+        stream.block(lanes, fmt)
+
     a = settings(shift=0, ginit=140, gmin=136, gmax=167, first=500)
-    write_run("backpressure", stream, [a], 136, 167)
+    write_run("backpressure", stream, [a], 136, 167, events=(0, stall_from, 0))
 
 
 def run_framing():
     stream = Stream(17)
     rng = stream.rng
 
+    # Floats 2^38 times larger than elsewhere at a gain 38 octaves below 160
+    # code as they would at 160, and full-scale int32 samples scale to a few
+    # units.
+    loud = 2.0**38
+    gain = 160 - 16 * 38
+
     # clean, then tlast on beats 0, 7 and 14
     for _ in range(2):
-        stream.block(gauss(rng), FP32)
-    stream.rows(gauss(rng), FP32, count=1, tlast_at=0)
-    stream.block(gauss(rng), FP32)
-    stream.rows(gauss(rng), FP32, count=8, tlast_at=7)
-    stream.block(gauss(rng), FP32)
-    stream.rows(gauss(rng), FP32, count=15, tlast_at=14)
-    stream.block(gauss(rng), FP32)
+        stream.block(gauss(rng, loud), FP32)
+    stream.rows(gauss(rng, loud), FP32, count=1, tlast_at=0)
+    stream.block(gauss(rng, loud), FP32)
+    stream.rows(gauss(rng, loud), FP32, count=8, tlast_at=7)
+    stream.block(gauss(rng, loud), FP32)
+    stream.rows(gauss(rng, loud), FP32, count=15, tlast_at=14)
+    stream.block(gauss(rng, loud), FP32)
 
     # no tlast in 16 beats: the next block is discarded up to its tlast
-    stream.rows(gauss(rng), FP32, count=16, tlast_at=None)
-    stream.block(gauss(rng), FP32)
-    stream.block(gauss(rng), FP32)
+    stream.rows(gauss(rng, loud), FP32, count=16, tlast_at=None)
+    stream.block(gauss(rng, loud), FP32)
+    stream.block(gauss(rng, loud), FP32)
 
     # a late tlast on beat 19
-    stream.rows(gauss(rng), INT32, count=20, tlast_at=19)
+    stream.rows(gauss(rng, loud), INT32, count=20, tlast_at=19)
     for _ in range(4):
-        stream.block(gauss(rng), FP32)
+        stream.block(gauss(rng, loud), FP32)
     clean_from = len(block_starts(stream.beats))
     for _ in range(4):
-        stream.block(gauss(rng), FP32)
+        stream.block(gauss(rng, loud), FP32)
 
-    a = settings(ginit=160, gmin=160, gmax=160, first=9)
-    blocks = write_run("framing", stream, [a], 160, 160, events=(0, clean_from, 0))
+    # every version and ending of the token stream, each on all four slices
+    for version in range(4):
+        for ending in ENDINGS:
+            for _ in range(4):
+                stream.block(coded_block(rng, version, ending, gain), FP32)
+    for _ in range(8):
+        stream.block(ints(rng.integers(-2**31, 2**31, SAMPLES)), INT32)
+
+    a = settings(ginit=gain, gmin=gain, gmax=gain, first=9)
+    blocks = write_run("framing", stream, [a], gain, gain, events=(0, clean_from, 0))
     if any(error for _, _, error in blocks[clean_from:]):
         raise AssertionError("framing: the clean tail has a framing error")
 
@@ -401,8 +593,24 @@ def run_zeros():
     rng = stream.rng
     for _ in range(16):
         stream.block(fp32(rng.uniform(-1.0, 1.0, SAMPLES)), FP32)
-    for _ in range(100):
-        stream.block(fp32(np.zeros(SAMPLES)), FP32)
+    # Zero blocks of every format: integer zeros, int16 zeros under
+    # nonzero high halves, and floats that do not count (zeros, denormals,
+    # NaN and infinities)
+    specials = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x7FC00000, 0xFF800001,
+                0x7F800000, 0xFF800000]
+    for n in range(100):
+        kind = n % 5
+        if kind == 0:
+            stream.block(fp32(np.zeros(SAMPLES)), FP32)
+        elif kind == 1:
+            stream.block(ints(rng.integers(1, 65536, SAMPLES) << 16), INT16)
+        elif kind == 2:
+            stream.block(ints(np.zeros(SAMPLES, dtype=np.int64)), INT32)
+        elif kind == 3:
+            stream.block(ints(np.zeros(SAMPLES, dtype=np.int64)), RESERVED)
+        else:
+            lanes = [specials[int(i)] for i in rng.integers(0, len(specials), SAMPLES)]
+            stream.block(lanes, FP32)
     for _ in range(8):
         stream.block(fp32(rng.uniform(-1.0, 1.0, SAMPLES)), FP32)
     a = settings(shift=1, ginit=160, gmin=152, gmax=215, first=65000)

@@ -202,8 +202,8 @@ module nce_unit_tb;
                expected[1:0], expected[14:2], $signed(expected[23:15]), expected[24]);
         errors <= errors + 1;
       end
-      if (cycle - last_cycle[result_count] > 5) begin
-        $error("block %0d sizer result %0d cycles after the last group", result_count,
+      if (cycle - last_cycle[result_count] != 6) begin
+        $error("block %0d sizer result %0d cycles after the last group, not 6", result_count,
                cycle - last_cycle[result_count]);
         errors <= errors + 1;
       end

@@ -1,4 +1,4 @@
-// Scaler against the reference model's vectors, checked exactly two cycles after each input
+// Scaler against the reference model's vectors, checked exactly three cycles after each input
 module scaler_tb;
 
   localparam int MAX_CYCLES = 1 << 18;
@@ -13,7 +13,7 @@ module scaler_tb;
   end
 
   // Vectors
-  logic [147:0] stimulus [MAX_CYCLES];
+  logic [187:0] stimulus [MAX_CYCLES];
   logic [107:0] expected [MAX_CYCLES];
   logic [31:0]  count [1];
   int           cycles;
@@ -36,7 +36,16 @@ module scaler_tb;
   logic         in_last = 1'b0;
   logic [127:0] in_data = '0;
   logic [1:0]   in_format = '0;
-  logic [12:0]  in_gain = '0;
+  logic         in_int16;
+  logic         in_int32;
+  logic         in_float;
+  logic         in_wide;
+  logic [4:0]   in_booth_one = '0;
+  logic [4:0]   in_booth_two = '0;
+  logic [3:0]   in_booth_negative = '0;
+  logic [6:0]   in_constant = '0;
+  logic [9:0]   in_constant_negative = '0;
+  logic [9:0]   in_shift = '0;
   logic         q_valid;
   logic         q_first;
   logic         q_last;
@@ -45,23 +54,36 @@ module scaler_tb;
   logic         q_nonzero;
   logic         busy;
 
+  assign in_int16 = in_format == 2'd0;
+  assign in_float = in_format == 2'd2;
+  assign in_int32 = !in_int16 && !in_float;
+  assign in_wide = !in_int16;
+
   nce_scaler u_scaler (
-    .clk       (clk),
-    .rst       (rst),
-    .test_mode (test_mode),
-    .in_valid  (in_valid),
-    .in_first  (in_first),
-    .in_last   (in_last),
-    .in_data   (in_data),
-    .in_format (in_format),
-    .in_gain   (in_gain),
-    .q_valid   (q_valid),
-    .q_first   (q_first),
-    .q_last    (q_last),
-    .q_data    (q_data),
-    .q_peak    (q_peak),
-    .q_nonzero (q_nonzero),
-    .busy      (busy)
+    .clk                  (clk),
+    .rst                  (rst),
+    .test_mode            (test_mode),
+    .in_valid             (in_valid),
+    .in_first             (in_first),
+    .in_last              (in_last),
+    .in_data              (in_data),
+    .in_int16             (in_int16),
+    .in_int32             (in_int32),
+    .in_float             (in_float),
+    .in_wide              (in_wide),
+    .in_booth_one         (in_booth_one),
+    .in_booth_two         (in_booth_two),
+    .in_booth_negative    (in_booth_negative),
+    .in_constant          (in_constant),
+    .in_constant_negative (in_constant_negative),
+    .in_shift             (in_shift),
+    .q_valid              (q_valid),
+    .q_first              (q_first),
+    .q_last               (q_last),
+    .q_data               (q_data),
+    .q_peak               (q_peak),
+    .q_nonzero            (q_nonzero),
+    .busy                 (busy)
   );
 
   // Drive and check on the falling edge, away from the sampling edge
@@ -83,7 +105,7 @@ module scaler_tb;
     repeat (4) @(negedge clk);
     rst = 1'b0;
 
-    for (int cycle = 0; cycle < cycles + 2; cycle++) begin
+    for (int cycle = 0; cycle < cycles + 3; cycle++) begin
       @(negedge clk);
 
       if (cycle < cycles) begin
@@ -91,14 +113,15 @@ module scaler_tb;
         in_first  = stimulus[cycle][144];
         in_last   = stimulus[cycle][143];
         in_format = stimulus[cycle][142:141];
-        in_gain   = stimulus[cycle][140:128];
         in_data   = stimulus[cycle][127:0];
+        {in_shift, in_constant_negative, in_constant, in_booth_negative, in_booth_two, in_booth_one}
+          = stimulus[cycle][186:146];
       end else begin
         in_valid = 1'b0;
       end
 
-      if (cycle >= 2) begin
-        automatic int index = cycle - 2;
+      if (cycle >= 3) begin
+        automatic int index = cycle - 3;
         automatic logic valid = stimulus[index][145];
         if (q_valid !== valid) begin
           report(index, "q_valid");

@@ -31,6 +31,28 @@ INTEGER_SPECIALS = (
 )
 
 
+def gain_fields(fmt, gain):
+    """The per-block decode of the gain that the slice hands the scaler, as
+    stimulus bits 186:146: radix-4 Booth digits of M[f], the constant rows
+    for non-negative and negative integer samples, and the right-shift base."""
+    whole = gain >> 4
+    multiplier = nce.MULTIPLIER[gain & 15]
+    one = two = negative = 0
+    padded = multiplier << 1
+    for digit in range(5):
+        bits = (padded >> (2 * digit)) & 7
+        value = -2 * (bits >> 2) + (bits >> 1 & 1) + (bits & 1)
+        one |= int(abs(value) == 1) << digit
+        two |= int(abs(value) == 2) << digit
+        negative |= int(value < 0) << digit
+    assert negative < 16
+    constant = sum(1 << (2 * digit) for digit in range(4) if negative >> digit & 1)
+    # right shift of P, with 14 zero bits appended, that gives P * 2^k
+    shift = ((172 if fmt == nce.FORMAT_FP32 else 22) - whole) & 0x3ff
+    return ((shift << 31) | ((constant + multiplier) << 21) | (constant << 14)
+            | (negative << 10) | (two << 5) | one)
+
+
 def random_integer(rng, fmt, gain):
     """A lane whose magnitude is near the scaled range for this gain, or anywhere."""
     top = 16 if fmt == nce.FORMAT_INT16 else 32
@@ -145,7 +167,8 @@ def main():
         # idle cycles between groups
         while rng.random() < 0.1:
             data = rng.getrandbits(128)
-            stimulus.append((0 << 145) | (rng.getrandbits(2) << 141) | (rng.getrandbits(13) << 128) | data)
+            stimulus.append((rng.getrandbits(41) << 146) | (0 << 145) | (rng.getrandbits(2) << 141)
+                            | (rng.getrandbits(13) << 128) | data)
             expected.append(0)
             mutated.append(0)
 
@@ -155,8 +178,8 @@ def main():
         data = 0
         for member, lane in enumerate(lanes):
             data |= lane << (32 * member)
-        stimulus.append((1 << 145) | (int(first) << 144) | (int(last) << 143)
-                        | (fmt << 141) | ((gain & 0x1fff) << 128) | data)
+        stimulus.append((gain_fields(fmt, gain) << 146) | (1 << 145) | (int(first) << 144)
+                        | (int(last) << 143) | (fmt << 141) | ((gain & 0x1fff) << 128) | data)
 
         peak, zero = nce.block_peak(lanes, fmt)
         for values, table in ((nce.scale_block(lanes, fmt, gain), expected),
@@ -167,7 +190,7 @@ def main():
             table.append(word)
         group_count += 1
 
-    (args.out / "scaler_stimulus.hex").write_text("".join(f"{word:037x}\n" for word in stimulus))
+    (args.out / "scaler_stimulus.hex").write_text("".join(f"{word:047x}\n" for word in stimulus))
     (args.out / "scaler_expected.hex").write_text("".join(f"{word:027x}\n" for word in expected))
     (args.out / "scaler_mutated.hex").write_text("".join(f"{word:027x}\n" for word in mutated))
     (args.out / "scaler_count.hex").write_text(f"{len(stimulus):08x}\n")

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Checks that run on every landing; prints one line a step and a closing count
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# The committed cases are what the generator writes
+cases_unchanged() {
+  python3 tests/generate_cases.py
+  git status --porcelain -- tests/cases
+  test -z "$(git status --porcelain -- tests/cases)"
+}
+
+# signoff's verdict line, failing on anything but PASS or PARTIAL
+signoff_step() {
+  signoff run "$@" -j 4
+}
+
+placed=build/nce_slice/results/asap7/nce_slice/base/3_3_place_gp.odb
+top_synth=build/nce_top/results/asap7/nce_top/base/1_2_yosys.v
+
+step model python3 -m unittest discover -s model -p 'test_*.py'
+step cases cases_unchanged
+step unit_coding bash tests/unit/run.sh
+step unit_scaler bash tests/unit/run_scaler.sh
+step slice_function signoff_step signoff/nce_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice
+step top_function signoff_step signoff/nce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
+step slice_placement make slice-global-place
+step slice_floorplan_targets openroad -python -exit -no_splash checks/floorplan.py nce_slice "$placed" flow/nce_slice/config.mk
+step slice_early signoff_step signoff/nce_slice.toml --early "$placed" --out build/ci/early_slice
+step top_synthesis make top-synth SLICE_ABSTRACT_SOURCE=3_place
+step top_early signoff_step signoff/nce_top.toml --early "$top_synth" --out build/ci/early_top
+
+if ((failed)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))

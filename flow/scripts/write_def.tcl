@@ -1,0 +1,4 @@
+# DEF of a stage database, for the layout picture
+read_db $::env(PICTURE_ODB)
+write_def $::env(PICTURE_DEF)
+exit

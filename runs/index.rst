@@ -1,0 +1,26 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty, from
+placement parasitics unless the stage says otherwise. Area is standard-cell
+area without taps; the register files come on top.
+
+=====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
+run    level       stage reached                WNS (ps)   TNS (ns)    hold      overflow  DRC  area (um2)
+=====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
+r01    nce_slice   detailed placement           -181.0     -42.9       -         -         -    4,302 (synth)
+r02    nce_top     global placement             -3,840     -           -         -         -    -
+r03    nce_top     detailed placement           -29.3      -1.02       -         -         -    -
+=====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
+
+Hold, overflow and DRC are not measured before the clock tree and routing.
+
+Records
+-------
+
+.. toctree::
+
+   r01_slice_first_placement
+   r02_top_first_placement
+   r03_top_placement
