@@ -105,6 +105,10 @@ def scan_chains():
             for iterm in net.getITerms():
                 if iterm.isOutputSignal():
                     driver = iterm.getInst()
+            # buffers and inverters that repair put into the chain
+            if driver is not None and driver.getMaster().getName().startswith(("BUF", "INV", "HB")):
+                net = driver.findITerm("A").getNet()
+                continue
             if driver is None or not driver.getMaster().getName().startswith("SDFH"):
                 break
             if driver.getName() in seen:

@@ -56,6 +56,8 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(NCE_SCRIPTS)/slice_pdn.tcl
 
 # Placement
+export POST_GLOBAL_PLACE_TCL = $(NCE_SCRIPTS)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(NCE_SCRIPTS)/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NCE_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 8
 export PRE_IO_PLACEMENT_TCL = $(NCE_SCRIPTS)/slice_pins.tcl

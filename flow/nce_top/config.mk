@@ -65,6 +65,8 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(NCE_SCRIPTS)/top_pdn.tcl
 
 # Placement
+export POST_GLOBAL_PLACE_TCL = $(NCE_SCRIPTS)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(NCE_SCRIPTS)/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NCE_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 7 ring_clk 1
 export PRE_IO_PLACEMENT_TCL = $(NCE_SCRIPTS)/top_pins.tcl
