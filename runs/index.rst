@@ -12,6 +12,7 @@ run    level       stage reached                WNS (ps)   TNS (ns)    hold     
 r01    nce_slice   detailed placement           -181.0     -42.9       -         -         -    4,302 (synth)
 r02    nce_top     global placement             -3,840     -           -         -         -    -
 r03    nce_top     detailed placement           -29.3      -1.02       -         -         -    -
+r04    nce_slice   detailed placement           +46.5      0           -         -         -    3,909
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
@@ -24,3 +25,4 @@ Records
    r01_slice_first_placement
    r02_top_first_placement
    r03_top_placement
+   r04_slice_pipelined

@@ -49,5 +49,5 @@ which is nearer to 26,000, but it would halve the throughput to 8 samples per
 cycle and lengthen the header latency past 90 cycles, against the
 specification's 16 samples per cycle and 90 cycles. We keep ``LANES = 4``.
 
-.. image:: img/nce_slice_place.png
+.. image:: img/r01_nce_slice_place.png
    :width: 350

@@ -22,5 +22,5 @@ every handshake synchronizer of the spine. It is within the 45 ps allowed at
 placement and is left for the clock tree stage, where the clock arrivals and
 repair change it.
 
-.. image:: img/nce_top_place.png
+.. image:: img/r03_nce_top_place.png
    :width: 350
