@@ -90,6 +90,26 @@ def utilization():
     return 100.0 * used / core_area
 
 
+# The instances that drive (upstream) or load a net, looking past port
+# buffers and repair buffers
+def past_buffers(net, upstream):
+    found = []
+    pending = [net] if net is not None else []
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal() != upstream:
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith(("BUF", "HB")):
+                following = inst.findITerm("A" if upstream else "Y").getNet()
+                if following is not None:
+                    pending.append(following)
+            else:
+                found.append(inst)
+    return found
+
+
 def scan_chains():
     chains = []
     for bterm in block.getBTerms():
@@ -182,8 +202,23 @@ for row in block.getRows():
 check("keep-outs", halo_x > 0 and halo_y > 0 and not intruders,
       f"{len(intruders)} rows inside a {halo_x} x {halo_y} um macro halo")
 
-# Scan chains
+# Scan chains: the level's own, and at the top the slices' chains passed
+# from port to partition pin
 chains = scan_chains()
+through = []
+if level == "nce_top":
+    own = {f"scan_out[{i}]" for i in range(CHAINS[level])}
+    passed = [c for c in chains if c[0] not in own]
+    chains = [c for c in chains if c[0] in own]
+    for name, _, _, _ in passed:
+        index = name[len("scan_out["):-1]
+        drivers = [inst.getName() for inst in past_buffers(block.findBTerm(name).getNet(), upstream=True)]
+        loads = [inst.getName() for inst in past_buffers(block.findBTerm(f"scan_in[{index}]").getNet(), upstream=False)]
+        slice_name = f"u_slice{(int(index) - 8) // 8}"
+        if drivers != [slice_name] or slice_name not in loads:
+            through.append(name)
+    check("slice chains", len(passed) == 32 and not through,
+          f"{len(passed)} slice chains through the top, not joining their ports to their slice: {through}")
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDF"))]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDFH")
          and not inst.getMaster().getName().startswith("DFFASRHQN")]

@@ -57,6 +57,9 @@ set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Scan enable and test mode are left free, so that repair sees the shift paths
-# too. They are timed as core inputs, which is tighter than shift needs.
+# too. They are timed as core inputs, which is tighter than shift needs. Scan
+# enable only changes in scan shift, where sign-off gives it 6 ns of the 10 ns
+# period, so the flow bounds its fan-out tree to 5 ns instead.
 set_input_delay {*}$core -max 300 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_max_delay 5000 -from [get_ports scan_en]

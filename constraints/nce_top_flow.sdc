@@ -63,11 +63,12 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
-# Scan enable is left free, so that repair sees the shift paths too. It is
-# timed as a core input without an outside delay: it fans out to every scan
-# flop, and sign-off times it in shift mode at 10 ns with its 4 ns budget.
+# Scan enable is left free, so that repair sees the shift paths too. It only
+# changes in scan shift, where sign-off gives it 6 ns of the 10 ns period, so
+# the flow bounds its fan-out tree to 5 ns instead of the core period.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]
 
 # Test mode is held at 0 as in the functional mode. It only bypasses the
 # reset synchronizers and opens the clock gates, and sign-off times it in

@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty, from
-placement parasitics unless the stage says otherwise. Area is standard-cell
+placement parasitics and ideal clocks unless the stage says otherwise. From
+r04 on, WNS and hold are those of the functional mode's SDC; the flow SDC's
+figures are in the records. Area is standard-cell
 area without taps; the register files come on top.
 
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
@@ -12,10 +14,12 @@ run    level       stage reached                WNS (ps)   TNS (ns)    hold     
 r01    nce_slice   detailed placement           -181.0     -42.9       -         -         -    4,302 (synth)
 r02    nce_top     global placement             -3,840     -           -         -         -    -
 r03    nce_top     detailed placement           -29.3      -1.02       -         -         -    -
-r04    nce_slice   detailed placement           +46.5      0           -         -         -    3,909
+r04    nce_slice   detailed placement           +46.5      0           +16.5     -         -    3,909
+r05    nce_top     detailed placement           +46.2      0           +38.2     -         -    3,089
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
-Hold, overflow and DRC are not measured before the clock tree and routing.
+Overflow and DRC are not measured before routing, and hold before the clock
+tree only with ideal clocks.
 
 Records
 -------
@@ -26,3 +30,4 @@ Records
    r02_top_first_placement
    r03_top_placement
    r04_slice_pipelined
+   r05_top_on_pipelined_slice
