@@ -27,6 +27,8 @@ First review
      - Pair ``p`` goes to slice ``(p - t) mod 4``; a slice starts where
        ``(s + t) mod 4 = 0``.
      - bench run ``formats`` (ramp and lane-index blocks, bit-exact packets)
+       and a slice assertion that a first group comes exactly after 64
+       groups, passing
    * - R2
      - Strict header, packet, header order holds header 1 of a two-block
        burst until about 125 cycles after its first beat.
@@ -34,14 +36,14 @@ First review
      - Headers and packets are two streams on ``m_axis`` told apart by
        ``m_axis_tdest``; headers have priority.
      - bench runs ``burst`` and ``workload`` (``header_latency_cycles`` at
-       most 90)
+       most 90); 84 on the current RTL
    * - R3
      - Accepting a block only with the sizer idle costs 12 cycles a block at
        full rate (13.5 samples per cycle).
      - high
      - Block-start tag through the scaler and sizer, double-buffered sums,
        ``in_ready`` raised early enough.
-     - bench run ``workload`` (``samples_per_cycle`` of 16.0)
+     - bench run ``workload`` (``samples_per_cycle`` of 16.0), passing
    * - R4
      - At ``LANES = 2`` the period-4 rotation gives a group every 5 cycles.
      - medium
@@ -51,20 +53,22 @@ First review
      - The rate loop's "later block" test freezes at the 16-bit wrap.
      - medium
      - Block numbers compared modulo 2^16, later meaning 1 to 32767 ahead.
-     - bench run ``wrap``; model unit test of the comparison
+     - bench run ``wrap`` and a model unit test of the comparison, passing
    * - R6
      - An early or missing ``tlast``, or a core reset alone in mid-block,
        hangs or misframes the input.
      - high
      - The ingress always fills 16 rows and discards through the next
        ``tlast`` after a missing one; both set the framing error.
-     - bench runs ``framing`` and ``core_reset``; model unit tests of framing
+     - bench runs ``framing`` and ``core_reset`` and model unit tests of
+       framing, passing
    * - R7
      - The slice root gate had no reset term and dropped the wake too early.
      - high
      - Root gate enabled by work, by the reset pipeline on the ungated clock,
        and by ``ctl_wake`` held while the block is read.
-     - bench run ``idle`` (first block after a long idle, bit-exact);
+     - bench run ``idle`` (first block after a long idle, bit-exact) and a
+       slice assertion that reset implies the root enable, passing; the
        netlist simulation from random state is the sign-off gate simulation,
        not run yet
    * - R8
@@ -72,7 +76,7 @@ First review
      - high
      - Four-phase request and acknowledge with a transfer register.
      - bench runs ``ring_reset``, ``core_reset`` and ``ring_config`` (status
-       ``loads`` equals updates plus core reset exits)
+       ``loads`` equals updates plus core reset exits), passing
    * - R9
      - About 1,500 signals crossed the middle of the spine.
      - medium
@@ -84,7 +88,9 @@ First review
        edge.
      - medium
      - Two columns of two, one mirrored, facing a 10 to 12 um channel.
-     - floorplan check in CI (pin edges facing the channel)
+     - ``checks/floorplan.py`` in CI: two columns of two facing an 11 um
+       channel, passing on the placed slice; hold buffers and overflow at
+       the register-file pins not measured yet
 
 Second review
 -------------
@@ -106,7 +112,8 @@ Second review
      - Zero blocks hold the loop; the gain is capped so that the last peak
        scales to at most ``2^22``; integer blocks are held to unit gain or
        less.
-     - bench run ``zeros``; model unit tests of the caps
+     - bench run ``zeros`` (every format) and model unit tests of the caps,
+       passing
    * - S2
      - With port budgets referred to the clock at its port, 450 ps of
        insertion leaves 67 ps for the output path and a large input hold
@@ -122,18 +129,22 @@ Second review
      - high
      - The first header after a core reset carries a restart bit, and the
        receiver discards unpaired headers and any unfinished packet.
-     - bench run ``core_reset`` (restart bit on exactly that header)
+     - bench run ``core_reset`` (restart bit on exactly that header),
+       passing
    * - S4
      - A static version mask changes the choice of blocks already in
        flight.
      - medium
      - The version mask travels with the block's first group, as the gain
        and format do.
-     - bench run ``ring_config`` (mask changed while blocks are in flight)
+     - bench run ``ring_config`` (mask changed while blocks are in flight),
+       passing
    * - S5
      - A ring reset during a settings transfer can change the bus while the
        core loads it.
      - medium
      - The transfer register has no reset and is written only while request
        and acknowledge are both low; a pending update waits.
-     - bench runs ``ring_reset`` and ``ring_config``
+     - bench runs ``ring_reset`` and ``ring_config``, passing; they do not
+       aim a ring reset at the few core cycles of the window, which is
+       closed by construction and not yet hit by a directed test

@@ -16,6 +16,7 @@ r02    nce_top     global placement             -3,840     -           -        
 r03    nce_top     detailed placement           -29.3      -1.02       -         -         -    -
 r04    nce_slice   detailed placement           +46.5      0           +16.5     -         -    3,909
 r05    nce_top     detailed placement           +46.2      0           +38.2     -         -    3,089
+r06    nce_slice   clock tree                   -29.9      -           +15.9     -         -    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -31,3 +32,4 @@ Records
    r03_top_placement
    r04_slice_pipelined
    r05_top_on_pipelined_slice
+   r06_slice_first_clock_tree

@@ -13,23 +13,26 @@ spine between them.
 <img src="runs/img/nce_top_place.png" width="360" alt="nce_top placed: four slice partitions either side of the spine">
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed on their designed floorplans; clock trees, routing, GDS and the full
-sign-off run are not done yet. The table gives each target with the figure
-that was measured and the run that gave it.
+placed on their designed floorplans, and meet the period at placement in the
+functional mode. Clock trees, routing, GDS and the full sign-off run are not
+done yet, and the RTL is not frozen. The table gives each target with the
+figure that was measured and the run in `runs/` that gave it.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 (RTL bench, full load) | signoff bench, RTL |
-| header latency | at most 90 cycles | 82 (RTL bench, worst over full load) | signoff bench, RTL |
-| setup at SS, placed | 909 ps, within 45 ps at placement | slice -181 ps; top -29 ps | runs 1 and 3 |
-| cells per slice | 26,000 planned | 35,434 after synthesis | run 1 |
-| cells of the top | 13,000 planned | about 15,500 own cells | run 2 |
-| slice utilization | 54% at RTL freeze | 53.0% as sized, 56.3% placed | run 1 |
-| clock insertion and skew | 600 ps, 100 ps flat | not measured (no clock tree yet) | - |
-| SLVT share | at most 25% | 0% (no SLVT cells used) | run 1 |
+| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench on the RTL |
+| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench on the RTL |
+| setup at SS, 909 ps | within 45 ps at placement, met at sign-off | slice +46.5 ps, top +46.2 ps at placement (functional SDC, ideal clocks) | r04, r05 |
+| cells per slice | 26,000 planned | 25,267 logic cells, 27,866 in all | r04 |
+| cells of the top | 13,000 planned | 20,728 placed standard cells, of them 3,037 buffers and 4,512 scan flops | r05 |
+| slice outline | square, 54% utilization | 103.14 um square, 53.7% as sized | r04 |
+| clock insertion and skew | 600 ps and 100 ps, flat | not met in the first clock tree of the slice (about 630 ps inside the slice alone) | r06 |
+| SLVT share | at most 25% | 0% (RVT and LVT only) | r04, r05 |
 | idle and quarter-load power | 15% and 40% of full load | not measured | - |
-| clock gating | 90% of flops behind leaf gates | 99.5% slice, 98.2% top (RTL synthesis) | unit synthesis |
+| clock gating | 90% of flops behind leaf gates | 99.5% of slice flops and 98.2% of the top's own flops in a synthesis of an earlier RTL; the project's script on the final netlist is not written yet | unit synthesis |
 | static IR drop | 3% per rail at 1.25 x full load | not measured | - |
+| mutants | 26 of 30, 14 of 20 in control logic | top 27 and 16, slice 30 and 18 | signoff mutants on the RTL |
+| coverage | 90% of lines and branches | passing at the top | signoff coverage on the RTL |
 
 ## Using it
 
