@@ -1,6 +1,7 @@
 {
   "top": "nce_slice",
   "files": [
+    "rtl/nce_coding_pkg.sv",
     "rtl/nce_clock_gate.sv",
     "rtl/nce_regfile_64x64.sv",
     "rtl/nce_regfile_128x64.sv",
@@ -13,8 +14,18 @@
     "rtl/nce_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "nce_top_tb",
     "instance": "dut.u_slice0",
@@ -32,19 +43,43 @@
       "tb/*.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload", "+test=burst", "+test=idle", "+test=quarter",
-      "+test=formats", "+test=backpressure", "+test=framing", "+test=core_reset",
-      "+test=ring_reset", "+test=ring_config", "+test=wrap", "+test=zeros"
+      "+test=workload",
+      "+test=burst",
+      "+test=idle",
+      "+test=quarter",
+      "+test=formats",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_config",
+      "+test=wrap",
+      "+test=zeros"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nce/__init__.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/nce_slice/config.mk", "sdc": ["constraints/nce_slice_flow.sdc"]},
+  "flow": {
+    "config": "flow/nce_slice/config.mk",
+    "sdc": [
+      "constraints/nce_slice_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["Universal Numerical Encoder and Profiler Reduces Computing's Memory Wall with Software, FPGA, and SoC Implementations (Wegener)"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Universal Numerical Encoder and Profiler Reduces Computing's Memory Wall with Software, FPGA, and SoC Implementations (Wegener)"
+    ]
+  }
 }

@@ -8,6 +8,7 @@ export DESIGN_NICKNAME = nce_slice
 export PLATFORM = asap7
 
 export VERILOG_FILES = $(addprefix $(NCE_ROOT)/rtl/, \
+  nce_coding_pkg.sv \
   nce_slice.sv \
   nce_scaler.sv \
   nce_sizer.sv \

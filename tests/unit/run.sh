@@ -19,6 +19,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-SPECIFYIGN -W
   --top-module nce_unit_tb --Mdir "$build/obj" -o nce_unit_tb \
   "$cell_model" \
   "$root/rtl/nce_clock_gate.sv" \
+  "$root/rtl/nce_coding_pkg.sv" \
   "$root/rtl/nce_sizer.sv" \
   "$root/rtl/nce_coder.sv" \
   "$root/rtl/nce_packer.sv" \
