@@ -92,10 +92,12 @@ $(SLICE_RESULTS)/6_final.odb:
 
 # Slice abstract: one corner a session, since with both loaded the fast view
 # gets the slow clock-to-output
-SLICE_VIEWS := $(SLICE_RESULTS)/nce_slice.lef $(SLICE_RESULTS)/nce_slice_slow.lib $(SLICE_RESULTS)/nce_slice_fast.lib
+SLICE_VIEWS := $(SLICE_RESULTS)/nce_slice.lef $(SLICE_RESULTS)/nce_slice_slow.lib \
+  $(SLICE_RESULTS)/nce_slice_typ.lib $(SLICE_RESULTS)/nce_slice_fast.lib
 
 $(SLICE_VIEWS) &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb
 	$(call orfs,nce_slice) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
+	$(call orfs,nce_slice) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
 	$(call orfs,nce_slice) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
 
 slice-abstract: $(SLICE_VIEWS)

@@ -73,11 +73,6 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# The ring reset also forces ring_out low without a clock, so that path gets
-# one ring period, of which the output budget takes half as for the other
-# ring outputs.
-set_max_delay -ignore_clock_latency 8000 -from [get_ports ring_rst_n] -to [get_ports ring_out]
-
 # Bound every path between the clocks to one core period, with no hold check.
 # The clocks are asynchronous, and each such path ends on a synchronizer or on
 # a register that a synchronized handshake loads.

@@ -24,5 +24,7 @@ to 0 the top showed +23.9 ps.
 
 Fix: the flow SDC holds ``test_mode`` at 0, as the functional mode does, and
 times ``scan_en`` without an outside delay (sign-off times it in shift mode
-with its 4 ns budget). The ring reset's own path to ``ring_out``, which clears
-it without a clock, gets one ring period in both SDCs.
+with its 4 ns budget). A bound of one ring period on the ring reset's path to
+``ring_out`` was tried as well and taken out again: with ``test_mode`` held,
+``signoff run --early`` reported that it matched no path, since the reset
+reaches ``ring_out`` only through the synchronizer's asynchronous clear.

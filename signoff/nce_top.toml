@@ -10,9 +10,8 @@ odb = "build/nce_top/results/asap7/nce_top/base/3_3_place_gp.odb"
 gds = "build/nce_top/results/asap7/nce_top/base/6_final.gds"
 
 [timing]
-# ring and core crossings and the reset assertion paths are bounded to one core
-# period, and the ring reset's path to ring_out to one ring period
-max_delay_ns = 8.0
+# ring and core crossings, and the reset assertion paths, are bounded to one core period
+max_delay_ns = 0.909
 
 [[mode]]
 name = "func"
