@@ -17,6 +17,7 @@ r03    nce_top     detailed placement           -29.3      -1.02       -        
 r04    nce_slice   detailed placement           +46.5      0           +16.5     -         -    3,909
 r05    nce_top     detailed placement           +46.2      0           +38.2     -         -    3,089
 r06    nce_slice   clock tree                   -29.9      -           +15.9     -         -    -
+r07    nce_top     detailed placement           +65.4      0           +49.9     -         -    3,051
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -33,3 +34,4 @@ Records
    r04_slice_pipelined
    r05_top_on_pipelined_slice
    r06_slice_first_clock_tree
+   r07_top_scan_enable_bound

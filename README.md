@@ -22,9 +22,9 @@ figure that was measured and the run in `runs/` that gave it.
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench on the RTL |
 | header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench on the RTL |
-| setup at SS, 909 ps | within 45 ps at placement, met at sign-off | slice +46.5 ps, top +46.2 ps at placement (functional SDC, ideal clocks) | r04, r05 |
+| setup at SS, 909 ps | within 45 ps at placement, met at sign-off | slice +46.5 ps, top +65.4 ps at placement (functional SDC, ideal clocks) | r04, r07 |
 | cells per slice | 26,000 planned | 25,267 logic cells, 27,866 in all | r04 |
-| cells of the top | 13,000 planned | 20,728 placed standard cells, of them 3,037 buffers and 4,512 scan flops | r05 |
+| cells of the top | 13,000 planned | 20,297 placed standard cells, of them 2,606 buffers and 4,512 scan flops | r07 |
 | slice outline | square, 54% utilization | 103.14 um square, 53.7% as sized | r04 |
 | clock insertion and skew | 600 ps and 100 ps, flat | not met in the first clock tree of the slice (about 630 ps inside the slice alone) | r06 |
 | SLVT share | at most 25% | 0% (RVT and LVT only) | r04, r05 |
