@@ -17,8 +17,8 @@ placed standard cells                  20,728           20,297
 buffers                                3,037            2,606
 =====================================  ===============  ===============
 
-Both levels now meet the period at placement by more than the 45 ps that
-the clock tree and routing are expected to cost. The worst remaining paths
+Both levels now meet the period at placement with positive slack in the
+flow SDC and the functional one. The worst remaining paths
 are the release of the ring reset into a handshake synchronizer's clear and
 the ingress write data into the input-buffer register files::
 

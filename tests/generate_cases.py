@@ -36,7 +36,7 @@ Each run has its own folder, named as the run's +test plusarg:
 ============  ===============================================================
 file          contents, one item per line in hexadecimal
 ============  ===============================================================
-config.hex    32 words: settings, sizes, table window and event beats
+config.hex    48 words: settings, sizes, table window and event beats
 data.hex      one input beat (s_axis_tdata, 512 bits)
 side.hex      one input beat's sideband: bit 2 tlast, bits 1:0 tuser
 blocks.hex    one expected block: bits 8:0 peak, 9 zero block, 11:10
@@ -49,8 +49,8 @@ The config words are: 0 to 7 the first settings (enable, version mask, loop
 shift, target bits, initial gain, minimum gain, maximum gain, first block),
 8 beats, 9 expected blocks, 10 lowest gain in the table, 11 gains per block,
 12 first expected block after a core reset, 13 to 15 the beats or blocks at
-which the run's events happen, 16 to 23 a second settings set and 24 to 31 a
-third.
+which the run's events happen, and 16 to 23, 24 to 31, 32 to 39 and 40 to 47
+the second to fifth settings sets.
 Table line b * count + i holds block b at gain lowest + i.
 """
 
@@ -310,9 +310,9 @@ def write_run(name, stream, sets, gmin, gmax, events=(0, 0, 0), reset_beat=0):
     # config
     config = list(sets[0]) + [len(beats), len(blocks), gmin, gmax - gmin + 1,
                               first_after] + list(events)
-    for extra in sets[1:3]:
+    for extra in sets[1:5]:
         config += list(extra)
-    config += [0] * (32 - len(config))
+    config += [0] * (48 - len(config))
     with open(folder / "config.hex", "w") as out:
         for word in config:
             out.write(f"{word & 0xFFFFFFFF:08x}\n")
@@ -543,12 +543,35 @@ def run_core_reset():
 
 def run_ring_reset():
     stream = Stream(19)
+    rng = stream.rng
+    index = np.arange(SAMPLES)
     for _ in range(48):
-        stream.block(gauss(stream.rng), FP32)
+        stream.block(gauss(rng), FP32)
+
+    # Blocks for the sweep of ring resets against a load, two after the
+    # first settings and two after each of 16 resets. An alternating sign
+    # under a slow envelope codes smallest as version 3, which neither sweep
+    # mask enables, as version 0 under 0x5 and as version 1 under 0x6, so a
+    # header's version shows which mask the core holds.
+    sweep_from = len(block_starts(stream.beats))
+    for _ in range(34):
+        envelope = 2.0 ** (3.0 * np.sin(2 * np.pi * rng.uniform(0.5, 2.0) * index / SAMPLES
+                                         + rng.uniform(0, 2 * np.pi)))
+        stream.block(fp32(np.where(index % 2, 8.0, -8.0) * envelope
+                          + rng.normal(0.0, 0.25, SAMPLES)), FP32)
+
     a = settings(shift=1, ginit=150, gmin=136, gmax=167, first=20)
     b = settings(vmask=0x3, shift=2, target=3000, ginit=145, gmin=140, gmax=140, first=60)
     c = settings(vmask=0xF, shift=0, target=3400, ginit=155, gmin=136, gmax=167, first=90)
-    write_run("ring_reset", stream, [a, b, c], 136, 167, events=(12 * BEATS, 4 * BEATS, 0))
+    d = settings(vmask=0x5, shift=0, target=3000, ginit=140, gmin=136, gmax=151, first=1200)
+    e = settings(vmask=0x6, shift=1, target=6000, ginit=160, gmin=152, gmax=167, first=3400)
+    blocks = write_run("ring_reset", stream, [a, b, c, d, e], 136, 167,
+                       events=(12 * BEATS, 4 * BEATS, sweep_from))
+    for lanes, fmt, _ in blocks[sweep_from:]:
+        for gain in range(136, 168):
+            q = nce.scale_block(lanes, fmt, gain)
+            if [nce.choose(q, mask)[0] for mask in (0x5, 0x6, 0xF)] != [0, 1, 3]:
+                raise AssertionError("ring_reset: a sweep block does not show its mask")
 
 
 def run_ring_config():
