@@ -145,6 +145,7 @@ Second review
      - medium
      - The transfer register has no reset and is written only while request
        and acknowledge are both low; a pending update waits.
-     - bench runs ``ring_reset`` and ``ring_config``, passing; they do not
-       aim a ring reset at the few core cycles of the window, which is
-       closed by construction and not yet hit by a directed test
+     - bench run ``ring_reset``: a ring reset swept over 16 offsets around
+       the request edge, each followed by headers that must show the old or
+       the new settings whole and a ``loads`` count of 0 or 1 more; passing
+       (15 loads completed, 1 kept the old settings)
