@@ -22,7 +22,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all ci pictures model-test cases floorplan place slice-global-place \
+.PHONY: all ci pictures four-state vt-share model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
   clean-slice clean-top
@@ -32,6 +32,14 @@ all: place
 # Checks of every landing, the test command of the README
 ci:
 	bash checks/ci.sh
+
+# Four-state simulation of the reset in Icarus
+four-state:
+	bash tests/four_state/run.sh
+
+# SLVT share of the placed levels
+vt-share:
+	openroad -python -exit -no_splash checks/vt_share.py $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 # Reference model and test cases
 model-test:

@@ -44,6 +44,7 @@ step model python3 -m unittest discover -s model -p 'test_*.py'
 step cases cases_unchanged
 step unit_coding bash tests/unit/run.sh
 step unit_scaler bash tests/unit/run_scaler.sh
+step four_state bash tests/four_state/run.sh
 step slice_function signoff_step signoff/nce_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice
 step top_function signoff_step signoff/nce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step slice_placement make slice-global-place

@@ -27,7 +27,7 @@ figure that was measured and the run in `runs/` that gave it.
 | cells of the top | 13,000 planned | 20,297 placed standard cells, of them 2,606 buffers and 4,512 scan flops | r07 |
 | slice outline | square, 54% utilization | 103.14 um square, 53.7% as sized | r04 |
 | clock insertion and skew | 600 ps and 100 ps, flat | not met in the first clock tree of the slice (about 630 ps inside the slice alone) | r06 |
-| SLVT share | at most 25% | 0% (RVT and LVT only) | r04, r05 |
+| SLVT share | at most 25% | 0% of 128,481 cells over the top and four slices (`make vt-share`) | r04, r07 |
 | idle and quarter-load power | 15% and 40% of full load | not measured | - |
 | clock gating | 90% of flops behind leaf gates | 99.5% of slice flops and 98.2% of the top's own flops in a synthesis of an earlier RTL; the project's script on the final netlist is not written yet | unit synthesis |
 | static IR drop | 3% per rail at 1.25 x full load | not measured | - |
@@ -47,14 +47,17 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's unit tests, checks that the committed test cases are what
-their generator writes, runs the unit benches, runs `signoff run --only
+their generator writes, runs the unit benches and the four-state reset
+simulation, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes the slice through
 global placement and holds it to its floorplan and scan targets
 (`checks/floorplan.py`), and runs `signoff run --early` on the placed slice and
 on the synthesized top.
 
 Other targets: `make place` takes both levels through placement, the top on an
-abstract of the placed slice; `make pictures` redraws the layout pictures in
+abstract of the placed slice; `make four-state` runs a short Icarus simulation
+in which no control output may be unknown after reset; `make vt-share` counts
+SLVT cells on the placed levels; `make pictures` redraws the layout pictures in
 `runs/img`; `make cases` rewrites `tests/cases` from `tests/generate_cases.py`.
 Build results go to `build/`.
 
