@@ -22,7 +22,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all ci pictures four-state vt-share model-test cases floorplan place slice-global-place \
+.PHONY: all ci pictures four-state vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
   clean-slice clean-top
@@ -40,6 +40,13 @@ four-state:
 # SLVT share of the placed levels
 vt-share:
 	openroad -python -exit -no_splash checks/vt_share.py $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+
+# Flops behind leaf clock gates at both placed levels, both run before the verdict
+gated-flops:
+	status=0; \
+	openroad -python -exit -no_splash checks/gated_flops.py nce_slice $(SLICE_RESULTS)/3_place.odb || status=1; \
+	openroad -python -exit -no_splash checks/gated_flops.py nce_top $(TOP_RESULTS)/3_place.odb || status=1; \
+	exit $$status
 
 # Reference model and test cases
 model-test:
