@@ -397,6 +397,61 @@ and each register-file clock is gated by its own enable. At idle no register
 file is enabled and the slice clocks are stopped. ``ring_clk`` has its own
 small tree in the top.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Blocks come in at the south edge, are
+written into the register files in the middle of the spine, go sideways
+through the crossbar to the four slices, and come back to the spine as
+headers and packets that run down to the south edge again. The numbers below
+are those of the latest synthesis and placement, and ``flow/floorplan.py``
+prints the same derivation each time it sizes the outlines. They become fixed
+at RTL freeze.
+
+The slice is square. Its standard cells (27,866 cells, 3,684.5 um2 after
+synthesis), the extra area of the scan flops that replace the plain ones
+(298.1 um2) and its six register files (1,498.1 um2) fill 54% of the core:
+``sqrt(5,480.7 / 0.54) = 100.74 um``, rounded up to the 0.54 um placement grid
+as 100.98 um, plus a 1.08 um margin on each side for a 103.14 um die. All its
+pins are on the spine-facing edge (east in the R0 master) on M4 and M6, with
+``core_clk`` at the middle of that edge. The four packet register files stand
+in two columns of two behind an 8 um pin-access strip along that edge. The
+west column is mirrored so that both pin edges face an 11 um logic channel
+between the columns. The two staging files
+stand back to back near the centre, 20 um west of the packet files, with one
+pin edge toward the scaler and sizer and one toward the coder. The slice
+routes on M2 to M6.
+
+The top is a rectangle. The width of the spine comes from the signals that
+cross its middle, about 1,000, at 40% of the raw M3, M5 and M7 tracks, with M3
+lost over the two register-file columns:
+``(1,000 / 0.4 + 464) / 64.2 tracks per um = 46.15 um``, so 46.44 um on the
+grid. That is wider than the two columns of files and their central logic
+column need (36.72 um). The die is then
+
+- wide: ``2 x 5 + 2 x 103.14 + 2 x 2 + 46.44 = 266.76 um`` (5 um margins, 2 um
+  halos between the slices and the spine rows);
+- high: ``10 + 2 x 103.14 + 10 + 5 = 231.66 um`` (a 10 um south margin for the
+  clock trunk and the stream pins, a 10 um gap between the south and north
+  slice of a column, and a 5 um north margin).
+
+``u_slice0`` is placed R0 in the south-west, ``u_slice2`` MX in the
+north-west, ``u_slice1`` MY in the south-east and ``u_slice3`` R180 in the
+north-east, so every slice's pins face the spine. The eight input-buffer files
+stand in the spine in two columns of four, set back 5 um from the spine's
+edges, with their pin edges facing the central logic column. The stream pins
+are on the south edge under and around the spine, ``s_axis`` west of
+``m_axis``, with the scan and test pins beside them. The ring pins are on the
+west edge at the height of the gap between ``u_slice0`` and ``u_slice2``, and
+``core_clk`` enters at the south-west corner. The top routes on M2 to M7.
+
+The slice's grid has M1 and M2 rails, M5 straps over the logic and the
+register files (whose supply pins are on M4), and M6 straps that are its
+supply pins. The top has the same grid in the spine, M7 straps over the whole
+die that meet the slices' M6 pins, and M8 and M9 meshes. Each rail has a bump
+every 50 um in x and y, and the ground bumps are offset from the supply bumps
+by 25 um in both directions.
+
 Test
 ----
 
