@@ -22,7 +22,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all ci pictures four-state vt-share gated-flops model-test cases floorplan place slice-global-place \
+.PHONY: all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
   clean-slice clean-top
@@ -36,6 +36,14 @@ ci:
 # Four-state simulation of the reset in Icarus
 four-state:
 	bash tests/four_state/run.sh
+
+# Scan shift through every chain of both levels, the top with its slices'
+# netlists
+SCAN_SHIFT_STAGE ?= 3_place
+
+scan-shift:
+	bash checks/scan_shift.sh nce_slice $(SLICE_RESULTS)/$(SCAN_SHIFT_STAGE).odb
+	bash checks/scan_shift.sh nce_top $(TOP_RESULTS)/$(SCAN_SHIFT_STAGE).odb $(SLICE_RESULTS)/$(SCAN_SHIFT_STAGE).odb
 
 # SLVT share of the placed levels
 vt-share:
