@@ -57,7 +57,9 @@ on the synthesized top.
 Other targets: `make place` takes both levels through placement, the top on an
 abstract of the placed slice; `make four-state` runs a short Icarus simulation
 in which no control output may be unknown after reset; `make vt-share` counts
-SLVT cells on the placed levels; `make pictures` redraws the layout pictures in
+SLVT cells on the placed levels; `make gated-flops` counts the flops behind
+leaf clock gates; `make scan-shift` pushes a pattern through every scan
+chain of both placed levels; `make pictures` redraws the layout pictures in
 `runs/img`; `make cases` rewrites `tests/cases` from `tests/generate_cases.py`.
 Build results go to `build/`.
 
