@@ -18,6 +18,7 @@ r04    nce_slice   detailed placement           +46.5      0           +16.5    
 r05    nce_top     detailed placement           +46.2      0           +38.2     -         -    3,089
 r06    nce_slice   clock tree                   -29.9      -           +15.9     -         -    -
 r07    nce_top     detailed placement           +65.4      0           +49.9     -         -    3,051
+r08    nce_slice   global route                 +1.5       -           +6.5      -         -    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -35,3 +36,4 @@ Records
    r05_top_on_pipelined_slice
    r06_slice_first_clock_tree
    r07_top_scan_enable_bound
+   r08_slice_clock_trunk

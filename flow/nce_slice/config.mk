@@ -69,9 +69,16 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
 
-# Clock tree
+# Clock tree: a trunk from the root gate to the leaf gates, the tree builder
+# below the leaf gates only, and the groups balanced before timing repair
+export PRE_CTS_TCL = $(NCE_SCRIPTS)/slice_clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+export NCE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export NCE_TRUNK_FANOUT = 8
+export NCE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export NCE_BALANCE_STEP_PS = 20
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(NCE_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(NCE_SCRIPTS)/slice_clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

@@ -1,0 +1,79 @@
+# Latency balancing of the slice's clock groups after the tree, then timing repair
+
+# A group is every register and register file that one clock gate (or the
+# port, for the ungated registers) reaches through buffers alone. The tree
+# builder balanced the registers inside each group, and the groups are
+# brought to the latest group's mean by buffers at their heads.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(NCE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Group (gate or port), head pin and head net of a register's clock pin.
+# The walk uses timing objects, since the tree builder's buffer names hold a
+# slash.
+proc clock_source {pin} {
+  set entry $pin
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} { return [list PORT $entry $net] }
+    set inst [[lindex $driver 0] instance]
+    if {[string match BUF* [get_property $inst ref_name]]} {
+      set pin [get_pins -of_objects $inst -filter "direction == input"]
+      set entry $pin
+      continue
+    }
+    # A leaf gate's group is delayed ahead of the gate, which keeps its own
+    # load unchanged.
+    if {[string match ICG* [get_property $inst ref_name]] && ![string match u_gate_root/* [get_full_name $inst]]} {
+      set entry [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+      set net [get_nets -of_objects $entry]
+    }
+    return [list [get_full_name $inst] $entry $net]
+  }
+}
+
+set margin [expr {$::env(NCE_BALANCE_STEP_PS) * 1e-12}]
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [dict get [::clock_arrival::latencies] core_clk]
+
+  # Mean latency, head pins and source net of each group
+  set groups {}
+  dict for {pin corners} $arrivals {
+    set time [tcl::mathfunc::max {*}[dict values $corners]]
+    lassign [clock_source $pin] source entry net
+    dict lappend groups $source $time
+    dict set heads $source [get_full_name $entry] $entry
+    dict set nets $source $net
+  }
+  set means {}
+  dict for {source times} $groups {
+    dict set means $source [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  # The target stays the latest group of the first round, because padding
+  # one group changes its neighbours' trunk loads and would chase the maximum.
+  if {!$round} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+
+  # One buffer ahead of every group that is more than half a step early
+  set inserted 0
+  dict for {source mean} $means {
+    if {$target - $mean < $margin / 2} continue
+    set pins [dict values [dict get $heads $source]]
+    lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(NCE_BALANCE_BUFFER) -net [dict get $nets $source] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_balance -net_name clk_balance
+    incr inserted
+  }
+  unset heads
+  puts [format "Clock balance round %d: target %.1f ps, %d groups, %d buffers" \
+    $round [expr {$target * 1e12}] [dict size $means] $inserted]
+  if {!$inserted} break
+}
+global_connect
+detailed_placement
+
+source [file join [file dirname [info script]] post_cts.tcl]

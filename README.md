@@ -26,7 +26,7 @@ figure that was measured and the run in `runs/` that gave it.
 | cells per slice | 26,000 planned | 25,267 logic cells, 27,866 in all | r04 |
 | cells of the top | 13,000 planned | 20,297 placed standard cells, of them 2,606 buffers and 4,512 scan flops | r07 |
 | slice outline | square, 54% utilization | 103.14 um square, 53.7% as sized | r04 |
-| clock insertion and skew | 600 ps and 100 ps, flat | not met in the first clock tree of the slice (about 630 ps inside the slice alone) | r06 |
+| clock insertion and skew | 600 ps and 100 ps, flat | slice alone 290 to 325 ps, 36 ps spread, against its 250 ps share; the top's tree and the flat measurement are not done | r08 |
 | SLVT share | at most 25% | 0% of 128,481 cells over the top and four slices (`make vt-share`) | r04, r07 |
 | idle and quarter-load power | 15% and 40% of full load | not measured | - |
 | clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% at placement (`make gated-flops`) | r04, r07 |
