@@ -14,9 +14,12 @@ spine between them.
 
 **Status: not signed off.** Both levels are synthesized at full size and
 placed on their designed floorplans, and meet the period at placement in the
-functional mode. Clock trees, routing, GDS and the full sign-off run are not
-done yet, and the RTL is not frozen. The table gives each target with the
-figure that was measured and the run in `runs/` that gave it.
+functional mode. The slice's clock tree is in trial (r08); the top's clock
+tree, routing, GDS and the full sign-off run are not done yet, and the RTL is
+not frozen. The table gives each target with the figure that was measured and
+the run in `runs/` that gave it. The bench, mutant and coverage figures are
+those of `make ci` on the commit that carries this README; each run record
+says which RTL and settings it used.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -31,8 +34,8 @@ figure that was measured and the run in `runs/` that gave it.
 | idle and quarter-load power | 15% and 40% of full load | not measured | - |
 | clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% at placement (`make gated-flops`) | r04, r07 |
 | static IR drop | 3% per rail at 1.25 x full load | not measured | - |
-| mutants | 26 of 30, 14 of 20 in control logic | top 27 and 16, slice 30 and 18 | signoff mutants on the RTL |
-| coverage | 90% of lines and branches | passing at the top | signoff coverage on the RTL |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 16, slice 30 and 18 | signoff mutants on the RTL |
+| coverage | 90% of lines and branches | passing at both levels | signoff coverage on the RTL |
 
 ## Using it
 
