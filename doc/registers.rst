@@ -13,20 +13,20 @@ Settings
 
 Written by ``ring_update``. Reset values are taken at ``ring_rst_n``.
 
-======  =====  ===============  =======  ======================================================
-offset  width  field            reset    meaning
-======  =====  ===============  =======  ======================================================
-0       1      ``enable``       1        input accepted when 1
-1       1      ``error_clear``  0        a load with this bit set clears the framing error
-2       4      ``version_mask`` 0xF      bit ``v`` enables version ``v``; 0 enables version 0 only
-6       3      ``loop_shift``   1        ``K``, the rate loop's shift
-9       16     ``target_bits``  3724     ``B``, target bits per block, header and padding counted
-25      13     ``gain_init``    0        ``Ginit``, signed, four fraction bits
-38      13     ``gain_min``     -4096    ``Gmin``
-51      13     ``gain_max``     4095     ``Gmax``
-64      16     ``first_block``  0        block number after a core reset
-80      16     reserved         0        written as 0
-======  =====  ===============  =======  ======================================================
+======  =====  =================  =======  ======================================================
+offset  width  field              reset    meaning
+======  =====  =================  =======  ======================================================
+0       1      ``enable``         1        input accepted when 1
+1       1      ``error_clear``    0        a load with this bit set clears the framing error
+2       4      ``version_mask``   0xF      bit ``v`` enables version ``v``; 0 enables version 0 only
+6       3      ``loop_shift``     1        ``K``, the rate loop's shift
+9       16     ``target_bits``    3724     ``B``, target bits per block, header and padding counted
+25      13     ``gain_init``      0        ``Ginit``, signed, four fraction bits
+38      13     ``gain_min``       -4096    ``Gmin``
+51      13     ``gain_max``       4095     ``Gmax``
+64      16     ``first_block``    0        block number after a core reset
+80      16     reserved           0        written as 0
+======  =====  =================  =======  ======================================================
 
 Status
 ------
