@@ -9,7 +9,7 @@ step   change                                          flops min/median/max   sp
 r06    stock tree                                      478 / 534 / 635 ps     157 ps
 1      M5 clock-wire estimate                          500 / 522 / 606 ps     106 ps
 2      LVT clock buffers                               421 / 451 / 525 ps     104 ps
-3      root gate as ICGx8DC (``DRIVE`` 8)             384 / 404 / 449 ps     65 ps
+3      root gate as ICGx8DC (``DRIVE`` 8)              384 / 404 / 449 ps     65 ps
 4      leaf gates at x4, larger sink clusters          356 / 381 / 424 ps     67 ps
 5      own trunk from the root gate to the leaf gates  median 323, max 367    -
 6      all gates LVT, BUFx12f tree, trunk fan-out 8    median 269, max 315    -
