@@ -27,7 +27,7 @@ says which RTL and settings it used.
 | header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench on the RTL |
 | setup at SS, 909 ps | within 45 ps at placement, met at sign-off | slice +46.5 ps, top +65.4 ps at placement (functional SDC, ideal clocks) | r04, r07 |
 | cells per slice | 26,000 planned | 25,267 logic cells, 27,866 in all | r04 |
-| cells of the top | 13,000 planned | 20,297 placed standard cells, of them 2,606 buffers and 4,512 scan flops | r07 |
+| cells of the top | 13,000 planned | 17,155 logic cells, 18,998 in all (signoff size); 20,297 placed | r07 |
 | slice outline | square, 54% utilization | 103.14 um square, 53.7% as sized | r04 |
 | clock insertion and skew | 600 ps and 100 ps, flat | slice alone 290 to 325 ps, 36 ps spread, against its 250 ps share; the top's tree and the flat measurement are not done | r08 |
 | SLVT share | at most 25% | 0% of 128,481 cells over the top and four slices (`make vt-share`) | r04, r07 |
