@@ -25,7 +25,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
-  clean-slice clean-top
+  bump-sources clean-slice clean-top
 
 all: place
 
@@ -114,14 +114,24 @@ $(SLICE_RESULTS)/6_final.odb:
 	$(MAKE) slice-final
 
 # Slice abstract: one corner a session, since with both loaded the fast view
-# gets the slow clock-to-output
+# gets the slow clock-to-output. The routed slice's views come from a copy of
+# its SDC without the clock port's driving cell, which would otherwise add
+# its delay to every arc that the top reads.
 SLICE_VIEWS := $(SLICE_RESULTS)/nce_slice.lef $(SLICE_RESULTS)/nce_slice_slow.lib \
   $(SLICE_RESULTS)/nce_slice_typ.lib $(SLICE_RESULTS)/nce_slice_fast.lib
+VIEW_STEM := $(if $(filter 6_final,$(SLICE_ABSTRACT_SOURCE)),6_views,$(SLICE_ABSTRACT_SOURCE))
+clock_drive := ^set_driving_cell .*\[get_ports {core_clk}\]$$
 
 $(SLICE_VIEWS) &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb
-	$(call orfs,nce_slice) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
-	$(call orfs,nce_slice) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
-	$(call orfs,nce_slice) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
+ifeq ($(VIEW_STEM),6_views)
+	test $$(grep -c '$(clock_drive)' $(SLICE_RESULTS)/6_final.sdc) -eq 1
+	grep -v '$(clock_drive)' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc
+	ln -sf 6_final.odb $(SLICE_RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(SLICE_RESULTS)/6_views.spef
+endif
+	$(call orfs,nce_slice) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(VIEW_STEM)
+	$(call orfs,nce_slice) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=$(VIEW_STEM)
+	$(call orfs,nce_slice) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(VIEW_STEM)
 
 slice-abstract: $(SLICE_VIEWS)
 
@@ -143,6 +153,10 @@ top-route: top-cts
 
 top-final: top-route
 	$(call orfs,nce_top) finish
+
+# Supply feed points under the top's bumps, for signoff's drop analysis
+bump-sources: top-floorplan
+	openroad -python -exit -no_splash flow/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb signoff/nce_top_bumps.toml
 
 # Both levels through placement, the top on an abstract of the placed slice
 place: slice-place

@@ -22,7 +22,7 @@ two ``ICGx1`` gates and up to three balancing buffers. The flow now builds its
 own trunk of one BUFx16f buffer for each group of about eight leaf gates
 (``flow/scripts/slice_clock_trunk.tcl``), lets the tree builder work below
 the gates only, and then pads each gate's group up to the latest one
-(``flow/scripts/slice_clock_balance.tcl``) before the timing repair.
+(``flow/scripts/slice_clock_balance.tcl``, since renamed ``clock_balance.tcl`` when the top started using it) before the timing repair.
 
 Final tree, SS, propagated clocks, functional SDC read after the tree, in a
 timing session of our own:

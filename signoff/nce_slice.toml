@@ -3,7 +3,7 @@ design = "designs/nce_slice.json"
 
 [files]
 synth = "build/nce_slice/results/asap7/nce_slice/base/1_2_yosys.v"
-odb = "build/nce_slice/results/asap7/nce_slice/base/3_3_place_gp.odb"
+odb = "build/nce_slice/results/asap7/nce_slice/base/6_final.odb"
 gds = "build/nce_slice/results/asap7/nce_slice/base/6_final.gds"
 
 [[mode]]

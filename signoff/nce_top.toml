@@ -1,4 +1,4 @@
-include = "signoff/nce_top.limits.toml"
+include = ["signoff/nce_top.limits.toml", "signoff/nce_top_bumps.toml"]
 design = "design.json"
 
 [vars]
@@ -6,7 +6,7 @@ slice = "build/nce_slice/results/asap7/nce_slice/base"
 
 [files]
 synth = "build/nce_top/results/asap7/nce_top/base/1_2_yosys.v"
-odb = "build/nce_top/results/asap7/nce_top/base/3_3_place_gp.odb"
+odb = "build/nce_top/results/asap7/nce_top/base/6_final.odb"
 gds = "build/nce_top/results/asap7/nce_top/base/6_final.gds"
 
 [timing]

@@ -78,7 +78,7 @@ export NCE_TRUNK_FANOUT = 8
 export NCE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export NCE_BALANCE_STEP_PS = 20
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(NCE_SCRIPTS)/slice_clock_balance.tcl
+export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

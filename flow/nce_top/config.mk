@@ -75,9 +75,22 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
 
-# Clock tree
+# Clock tree: our trunk from the port to the slice pins and the spine's
+# leaf groups, the tree builder below the leaf gates and on ring_clk, and
+# the spine's groups balanced against the slices' pins plus the slices' own
+# mean insertion before timing repair
+export PRE_CTS_TCL = $(NCE_SCRIPTS)/top_clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+export NCE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export NCE_TRUNK_FANOUT = 8
+export NCE_TOP_DELAY_BUFFERS ?= 10
+export NCE_TOP_DELAY_CELL = BUFx2_ASAP7_75t_L
+export NCE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export NCE_BALANCE_STEP_PS = 20
+export NCE_BALANCE_BLOCK_PINS = u_slice*/core_clk
+export NCE_BALANCE_BLOCK_INSERTION_PS ?= 305
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(NCE_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

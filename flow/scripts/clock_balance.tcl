@@ -1,9 +1,12 @@
-# Latency balancing of the slice's clock groups after the tree, then timing repair
+# Latency balancing of the clock groups after the tree, then timing repair
 
 # A group is every register and register file that one clock gate (or the
 # port, for the ungated registers) reaches through buffers alone. The tree
 # builder balanced the registers inside each group, and the groups are
-# brought to the latest group's mean by buffers at their heads.
+# brought to the latest group's mean by buffers at their heads. At the top,
+# the target is instead the slices' clock pins plus the slices' own mean
+# insertion (NCE_BALANCE_BLOCK_PINS, NCE_BALANCE_BLOCK_INSERTION_PS), and the
+# slices' pins are no group.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(NCE_SDC_FILE)
@@ -19,7 +22,9 @@ proc clock_source {pin} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {![llength $driver]} { return [list PORT $entry $net] }
     set inst [[lindex $driver 0] instance]
-    if {[string match BUF* [get_property $inst ref_name]]} {
+    # A trunk buffer heads its group, or every group would be delayed at the port
+    if {[string match clk_trunk* [get_full_name $inst]]} { return [list [get_full_name $inst] $entry $net] }
+    if {[string match BUF* [get_property $inst ref_name]] && ![string match clk_delay* [get_full_name $inst]]} {
       set pin [get_pins -of_objects $inst -filter "direction == input"]
       set entry $pin
       continue
@@ -37,7 +42,8 @@ proc clock_source {pin} {
 set margin [expr {$::env(NCE_BALANCE_STEP_PS) * 1e-12}]
 for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
-  set arrivals [dict get [::clock_arrival::latencies] core_clk]
+  set blocks [expr {[info exists ::env(NCE_BALANCE_BLOCK_PINS)] ? $::env(NCE_BALANCE_BLOCK_PINS) : ""}]
+  set arrivals [dict get [::clock_arrival::latencies [lmap pin [get_pins -quiet $blocks] { get_property [get_cells -of_objects $pin] ref_name }]] core_clk]
 
   # Mean latency, head pins and source net of each group
   set groups {}
@@ -54,7 +60,17 @@ for {set round 0} {$round < 16} {incr round} {
   }
   # The target stays the latest group of the first round, because padding
   # one group changes its neighbours' trunk loads and would chase the maximum.
-  if {!$round} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+  if {!$round && $blocks eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+  if {!$round && $blocks ne ""} {
+    set times {}
+    foreach pin [get_pins $blocks] {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        if {$clock eq "core_clk"} { lappend times [tcl::mathfunc::max {*}[dict values $corners]] }
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $::env(NCE_BALANCE_BLOCK_INSERTION_PS) * 1e-12}]
+    puts [format "Clock balance: block pins at %s ps" [join [lmap time $times { format %.1f [expr {$time * 1e12}] }] " "]]
+  }
 
   # One buffer ahead of every group that is more than half a step early
   set inserted 0
@@ -69,8 +85,9 @@ for {set round 0} {$round < 16} {incr round} {
     incr inserted
   }
   unset heads
-  puts [format "Clock balance round %d: target %.1f ps, %d groups, %d buffers" \
-    $round [expr {$target * 1e12}] [dict size $means] $inserted]
+  set late [llength [lmap mean [dict values $means] { if {$mean <= $target + $margin / 2} continue; set mean }]]
+  puts [format "Clock balance round %d: target %.1f ps, %d groups, %d buffers, %d groups late" \
+    $round [expr {$target * 1e12}] [dict size $means] $inserted $late]
   if {!$inserted} break
 }
 global_connect
