@@ -6,24 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
-    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
-  fi
-}
+source checks/steps.sh
 
 # The committed cases are what the generator writes
 cases_unchanged() {
@@ -53,8 +36,4 @@ step slice_early signoff_step signoff/nce_slice.toml --early "$placed" --out bui
 step top_synthesis make top-synth SLICE_ABSTRACT_SOURCE=3_place
 step top_early signoff_step signoff/nce_top.toml --early "$top_synth" --out build/ci/early_top
 
-if ((failed)); then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-((failed == 0))
+summary

@@ -404,9 +404,14 @@ The floorplan follows the data flow. Blocks come in at the south edge, are
 written into the register files in the middle of the spine, go sideways
 through the crossbar to the four slices, and come back to the spine as
 headers and packets that run down to the south edge again. The numbers below
-are those of the latest synthesis and placement, and ``flow/floorplan.py``
-prints the same derivation each time it sizes the outlines. They become fixed
-at RTL freeze.
+come from synthesis in run r04, and ``flow/floorplan.py`` prints the same
+derivation each time it sizes the outlines. The frozen RTL, which r08 and the
+later runs were built from, synthesizes 0.6% smaller (5,152.6 against
+5,182.6 um2 of cells and register files), and the outlines were kept. With
+the RTL frozen they are fixed: the slice outline is 103.14 um square and the
+die 266.76 um by 231.66 um. A later RTL change needs a reason from a report, a
+review or a failing test, is given in the run record that follows it, and
+leaves these outlines as they are unless the record says why.
 
 The slice is square. Its standard cells (27,866 cells, 3,684.5 um2 after
 synthesis), the extra area of the scan flops that replace the plain ones

@@ -88,7 +88,9 @@ export NCE_TOP_DELAY_CELL = BUFx2_ASAP7_75t_L
 export NCE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export NCE_BALANCE_STEP_PS = 20
 export NCE_BALANCE_BLOCK_PINS = u_slice*/core_clk
-export NCE_BALANCE_BLOCK_INSERTION_PS ?= 305
+# Mean insertion of the routed slice from its clock pin, midway between the
+# early and late arrivals at SS (run r11)
+export NCE_BALANCE_BLOCK_INSERTION_PS ?= 238
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
