@@ -25,7 +25,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
-  bump-sources clean-slice clean-top
+  bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
 
@@ -178,4 +178,12 @@ pictures:
 	mkdir -p $(BUILD)/picture $(PICTURES)
 	$(call picture,$(SLICE_RESULTS)/3_place.odb,nce_slice_place,700,)
 	$(call picture,$(TOP_RESULTS)/3_place.odb,nce_top_place,700,$(SLICE_RESULTS)/nce_slice.lef)
+
+slice-routed-picture:
+	mkdir -p $(BUILD)/picture $(PICTURES)
+	$(call picture,$(SLICE_RESULTS)/6_final.odb,nce_slice_routed,700,)
+
+top-routed-picture:
+	mkdir -p $(BUILD)/picture $(PICTURES)
+	$(call picture,$(TOP_RESULTS)/6_final.odb,nce_top_routed,700,$(SLICE_RESULTS)/nce_slice.lef)
 

@@ -85,3 +85,6 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export OR_SEED = 7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/final_names.tcl

@@ -101,4 +101,4 @@ export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl

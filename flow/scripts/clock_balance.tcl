@@ -81,7 +81,7 @@ for {set round 0} {$round < 16} {incr round} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $::env(NCE_BALANCE_BUFFER) -net [dict get $nets $source] -load_pins $pins \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_balance -net_name clk_balance
+      -buffer_name clk_balance -net_name clk_balance_net
     incr inserted
   }
   unset heads

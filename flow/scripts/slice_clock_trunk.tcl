@@ -96,13 +96,13 @@ foreach group $members centre $centres {
   lassign $centre x y
   insert_buffer -buffer_cell $::env(NCE_TRUNK_BUFFER) -net [$root_net getName] \
     -load_pins $group -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name clk_trunk_$index -net_name clk_trunk_$index
+    -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index
   incr index
 }
 lassign [centroid $register_pins] x y
 insert_buffer -buffer_cell $::env(NCE_TRUNK_BUFFER) -net [$root_net getName] \
   -load_pins $register_pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-  -buffer_name clk_trunk_registers -net_name clk_trunk_registers
+  -buffer_name clk_trunk_registers -net_name clk_trunk_net_registers
 global_connect
 puts "Clock trunk: $index buffers for [llength $gate_pins] leaf gates, one for [llength $register_pins] registers"
 

@@ -46,7 +46,7 @@ proc pin_location {pin} {
 proc trunk_buffer {net pins x y name {cell ""}} {
   if {$cell eq ""} { set cell $::env(NCE_TRUNK_BUFFER) }
   return [insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name $name]
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]
 }
 
 proc input_pin {buffer} { return [get_pins -of_objects $buffer -filter "direction == input"] }

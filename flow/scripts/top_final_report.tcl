@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] top_layer_rc.tcl]
+source [file join [file dirname [info script]] final_names.tcl]
