@@ -77,6 +77,7 @@ export NCE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export NCE_TRUNK_FANOUT = 8
 export NCE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export NCE_BALANCE_STEP_PS = 20
+export NCE_BALANCE_EXTRA_PINS = */u_macro/wclk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -83,10 +83,11 @@ export PRE_CTS_TCL = $(NCE_SCRIPTS)/top_clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
 export NCE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export NCE_TRUNK_FANOUT = 8
-export NCE_TOP_DELAY_BUFFERS ?= 10
+export NCE_TOP_DELAY_BUFFERS ?= 4
 export NCE_TOP_DELAY_CELL = BUFx2_ASAP7_75t_L
 export NCE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export NCE_BALANCE_STEP_PS = 20
+export NCE_BALANCE_EXTRA_PINS = */u_macro/wclk
 export NCE_BALANCE_BLOCK_PINS = u_slice*/core_clk
 # Mean insertion of the routed slice from its clock pin, midway between the
 # early and late arrivals at SS (run r11)

@@ -45,6 +45,14 @@ for {set round 0} {$round < 16} {incr round} {
   set blocks [expr {[info exists ::env(NCE_BALANCE_BLOCK_PINS)] ? $::env(NCE_BALANCE_BLOCK_PINS) : ""}]
   set arrivals [dict get [::clock_arrival::latencies [lmap pin [get_pins -quiet $blocks] { get_property [get_cells -of_objects $pin] ref_name }]] core_clk]
 
+  # The register files' Liberty makes only rclk a register clock, so their
+  # write clocks join by name.
+  foreach pin [get_pins -hierarchical $::env(NCE_BALANCE_EXTRA_PINS)] {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      if {$clock eq "core_clk"} { dict set arrivals $pin $corners }
+    }
+  }
+
   # Mean latency, head pins and source net of each group
   set groups {}
   dict for {pin corners} $arrivals {
