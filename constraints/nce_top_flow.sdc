@@ -46,7 +46,11 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 [get_ports ring_out]
 set_output_delay {*}$ring -min 0 [get_ports ring_out]
 
-# Scan chains, chain 7 on ring_clk and the rest on core_clk
+# Scan chains, chain 7 on ring_clk and the rest on core_clk. In functional
+# mode and at capture they carry no at-speed data: scan_in reaches only the
+# scan multiplexers, which scan_en holds off, and the tester strobes scan_out
+# in shift. They keep 100 ps of outside delay so that they stay constrained,
+# and the shift mode times them at 100 MHz.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 40} {incr chain} {
@@ -54,9 +58,9 @@ for {set chain 0} {$chain < 40} {incr chain} {
   lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
   lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 410 $core_scan_in
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 365 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]

@@ -20,6 +20,7 @@ r06    nce_slice   clock tree                   -29.9      -           +15.9    
 r07    nce_top     detailed placement           +65.4      0           +49.9     -         -    3,051
 r08    nce_slice   global route                 +1.5       -           +6.5      -         -    -
 r09    nce_slice   detailed route, stopped      +1.3       0           -         0         -    4,108
+r11    nce_slice   GDS, signoff run             +8.2       0           +3.2      0         0    4,108
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -39,3 +40,4 @@ Records
    r07_top_scan_enable_bound
    r08_slice_clock_trunk
    r09_slice_route
+   r11_slice_routed

@@ -35,12 +35,14 @@ lef = "$slice/nce_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice/nce_slice_slow.lib", typical = "$slice/nce_slice_typ.lib", fast = "$slice/nce_slice_fast.lib" }
 
-# Scan ports in functional mode take the stream budgets, chain 7 the ring's
+# Scan ports in functional mode carry no at-speed data (the scan multiplexers
+# are held off and the tester strobes scan_out in shift), so they keep only
+# a 100 ps outside delay; chain 7 takes the ring's budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.365]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
