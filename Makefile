@@ -25,7 +25,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
-  bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
+  signoff top-abstract bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
 
@@ -45,16 +45,28 @@ scan-shift:
 	bash checks/scan_shift.sh nce_slice $(SLICE_RESULTS)/$(SCAN_SHIFT_STAGE).odb
 	bash checks/scan_shift.sh nce_top $(TOP_RESULTS)/$(SCAN_SHIFT_STAGE).odb $(SLICE_RESULTS)/$(SCAN_SHIFT_STAGE).odb
 
-# SLVT share of the placed levels
-vt-share:
-	openroad -python -exit -no_splash checks/vt_share.py $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+# SLVT share of both levels, at placement unless a stage is given
+CHECK_STAGE ?= 3_place
 
-# Flops behind leaf clock gates at both placed levels, both run before the verdict
+vt-share:
+	openroad -python -exit -no_splash checks/vt_share.py $(SLICE_RESULTS)/$(CHECK_STAGE).odb $(TOP_RESULTS)/$(CHECK_STAGE).odb
+
+# Flops behind leaf clock gates at both levels, both run before the verdict
 gated-flops:
 	status=0; \
-	openroad -python -exit -no_splash checks/gated_flops.py nce_slice $(SLICE_RESULTS)/3_place.odb || status=1; \
-	openroad -python -exit -no_splash checks/gated_flops.py nce_top $(TOP_RESULTS)/3_place.odb || status=1; \
+	openroad -python -exit -no_splash checks/gated_flops.py nce_slice $(SLICE_RESULTS)/$(CHECK_STAGE).odb || status=1; \
+	openroad -python -exit -no_splash checks/gated_flops.py nce_top $(TOP_RESULTS)/$(CHECK_STAGE).odb || status=1; \
 	exit $$status
+
+# Every level from a clean checkout to GDS, then signoff on both and the
+# project's own target scripts
+signoff:
+	bash checks/signoff.sh
+
+top-abstract: $(TOP_RESULTS)/6_final.odb
+	$(call orfs,nce_top) do-generate_abstract CORNERS=slow
+	$(call orfs,nce_top) do-generate_abstract CORNERS=typ
+	$(call orfs,nce_top) do-generate_abstract CORNERS=fast
 
 # Reference model and test cases
 model-test:
@@ -112,6 +124,9 @@ $(SLICE_RESULTS)/5_route.odb:
 
 $(SLICE_RESULTS)/6_final.odb:
 	$(MAKE) slice-final
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) top-final
 
 # Slice abstract: one corner a session, since with both loaded the fast view
 # gets the slow clock-to-output. The routed slice's views come from a copy of

@@ -45,6 +45,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(SLICE_RESULTS)/nce_slice_fast.lib
 export ASAP7_USE_VT = RVT LVT
+# Typical, only for the abstract's typical view
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SLICE_RESULTS)/nce_slice_typ.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Both levels to GDS, signoff on each, and the project's own target scripts
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+logs=build/signoff_steps
+mkdir -p "$logs"
+source checks/steps.sh
+
+slice=build/nce_slice/results/asap7/nce_slice/base
+top=build/nce_top/results/asap7/nce_top/base
+
+# Builds
+step slice_gds make slice-final NUM_CORES=8
+step slice_views make slice-abstract
+step top_gds make top-final NUM_CORES=8
+step top_views make top-abstract
+step slice_picture make slice-routed-picture
+step top_picture make top-routed-picture
+
+# Sign-off; a verdict of OPEN (failures all on the pending list) passes here
+step slice_signoff signoff run signoff/nce_slice.toml -j 4 --record
+step top_signoff signoff run signoff/nce_top.toml -j 4 --record
+
+# Own target scripts
+step scan_shift make scan-shift SCAN_SHIFT_STAGE=6_final
+step four_state make four-state
+step vt_share make vt-share CHECK_STAGE=6_final
+step gated_flops make gated-flops CHECK_STAGE=6_final
+step slice_floorplan openroad -python -exit -no_splash checks/floorplan.py nce_slice $slice/3_3_place_gp.odb flow/nce_slice/config.mk
+step flat_timing bash checks/flat_timing.sh
+step power_ratio bash checks/power_ratio.sh
+step regfile_enables bash checks/regfile_enables.sh
+step slice_drop_map python3 flow/ir_map.py build/signoff/nce_slice/ir 0.63 build/signoff_steps/nce_slice_ir.png
+step top_drop_map python3 flow/ir_map.py build/signoff/nce_top/ir 0.63 build/signoff_steps/nce_top_ir.png
+
+summary
