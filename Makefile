@@ -25,7 +25,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
-  signoff top-abstract bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
+  signoff flat-timing power-ratio regfile-enables top-abstract bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
 
@@ -58,6 +58,18 @@ gated-flops:
 	openroad -python -exit -no_splash checks/gated_flops.py nce_top $(TOP_RESULTS)/$(CHECK_STAGE).odb || status=1; \
 	exit $$status
 
+# Flat timing, insertion and skew over both routed levels
+flat-timing:
+	bash checks/flat_timing.sh
+
+# Standard-cell power at idle and quarter load against full load, and the
+# register-file enables, from netlist runs of the bench on both routed levels
+power-ratio:
+	bash checks/power_ratio.sh
+
+regfile-enables:
+	python3 checks/regfile_enables.py
+
 # Every level from a clean checkout to GDS, then signoff on both and the
 # project's own target scripts
 signoff:
@@ -82,7 +94,12 @@ $(BUILD)/nce_slice/floorplan.tcl: $(SLICE_STAT) flow/floorplan.py
 	$(PYTHON) flow/floorplan.py slice $(SLICE_STAT) $@
 	rm -f $(SLICE_RESULTS)/2_1_floorplan.odb
 
-$(BUILD)/nce_top/floorplan.tcl: $(SLICE_RESULTS)/nce_slice.lef flow/floorplan.py
+# The spine's cut estimate gave 46.44 um, whose first global route (r14)
+# overflowed between the register-file columns, so the spine is widened as the
+# floorplan plan allows.
+SPINE_WIDTH ?= 60
+
+$(BUILD)/nce_top/floorplan.tcl: $(SLICE_RESULTS)/nce_slice.lef flow/floorplan.py Makefile
 	$(PYTHON) flow/floorplan.py top $(SLICE_RESULTS)/nce_slice.lef $@ $(if $(SPINE_WIDTH),--spine-width $(SPINE_WIDTH))
 	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
 

@@ -31,7 +31,7 @@ step gated_flops make gated-flops CHECK_STAGE=6_final
 step slice_floorplan openroad -python -exit -no_splash checks/floorplan.py nce_slice $slice/3_3_place_gp.odb flow/nce_slice/config.mk
 step flat_timing bash checks/flat_timing.sh
 step power_ratio bash checks/power_ratio.sh
-step regfile_enables bash checks/regfile_enables.sh
+step regfile_enables python3 checks/regfile_enables.py
 step slice_drop_map python3 flow/ir_map.py build/signoff/nce_slice/ir 0.63 build/signoff_steps/nce_slice_ir.png
 step top_drop_map python3 flow/ir_map.py build/signoff/nce_top/ir 0.63 build/signoff_steps/nce_top_ir.png
 

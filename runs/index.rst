@@ -21,6 +21,7 @@ r07    nce_top     detailed placement           +65.4      0           +49.9    
 r08    nce_slice   global route                 +1.5       -           +6.5      -         -    -
 r09    nce_slice   detailed route, stopped      +1.3       0           -         0         -    4,108
 r11    nce_slice   GDS, signoff run             +8.2       0           +3.2      0         0    4,108
+r13    nce_slice   GDS, signoff run             +9.95      0           +4.0      0         0    4,153
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -41,3 +42,4 @@ Records
    r08_slice_clock_trunk
    r09_slice_route
    r11_slice_routed
+   r13_slice_write_clocks

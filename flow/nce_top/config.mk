@@ -94,8 +94,8 @@ export NCE_BALANCE_STEP_PS = 20
 export NCE_BALANCE_EXTRA_PINS = */u_macro/wclk
 export NCE_BALANCE_BLOCK_PINS = u_slice*/core_clk
 # Mean insertion of the routed slice from its clock pin, midway between the
-# early and late arrivals at SS (run r11)
-export NCE_BALANCE_BLOCK_INSERTION_PS ?= 238
+# early and late arrivals at SS (run r13)
+export NCE_BALANCE_BLOCK_INSERTION_PS ?= 236
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
