@@ -409,7 +409,7 @@ derivation each time it sizes the outlines. The frozen RTL, which r08 and the
 later runs were built from, synthesizes 0.6% smaller (5,152.6 against
 5,182.6 um2 of cells and register files), and the outlines were kept. With
 the RTL frozen they are fixed: the slice outline is 103.14 um square and the
-die 266.76 um by 231.66 um. A later RTL change needs a reason from a report, a
+die 280.80 um by 231.66 um. A later RTL change needs a reason from a report, a
 review or a failing test, is given in the run record that follows it, and
 leaves these outlines as they are unless the record says why.
 
@@ -432,9 +432,11 @@ cross its middle, about 1,000, at 40% of the raw M3, M5 and M7 tracks, with M3
 lost over the two register-file columns:
 ``(1,000 / 0.4 + 464) / 64.2 tracks per um = 46.15 um``, so 46.44 um on the
 grid. That is wider than the two columns of files and their central logic
-column need (36.72 um). The die is then
+column need (36.72 um). The top's first global route with that spine
+overflowed between the register-file columns (run r14), so the spine is
+widened to 60 um. The die is then
 
-- wide: ``2 x 5 + 2 x 103.14 + 2 x 2 + 46.44 = 266.76 um`` (5 um margins, 2 um
+- wide: ``2 x 5 + 2 x 103.14 + 2 x 2 + 60 = 280.80 um`` (5 um margins, 2 um
   halos between the slices and the spine rows);
 - high: ``10 + 2 x 103.14 + 10 + 5 = 231.66 um`` (a 10 um south margin for the
   clock trunk and the stream pins, a 10 um gap between the south and north

@@ -20,8 +20,12 @@ r06    nce_slice   clock tree                   -29.9      -           +15.9    
 r07    nce_top     detailed placement           +65.4      0           +49.9     -         -    3,051
 r08    nce_slice   global route                 +1.5       -           +6.5      -         -    -
 r09    nce_slice   detailed route, stopped      +1.3       0           -         0         -    4,108
+r10    nce_top     clock tree trials            -12.9      -           +10.8     -         -    -
 r11    nce_slice   GDS, signoff run             +8.2       0           +3.2      0         0    4,108
-r13    nce_slice   GDS, signoff run             +9.95      0           +4.0      0         0    4,153
+r12    nce_top     clock tree, failed           -55.9      -           -         -         -    -
+r13    nce_slice   GDS                          +9.95      0           +4.0      0         0    4,153
+r14    nce_top     global route, stopped        -          -           -         >0        -    -
+r15    nce_slice   signoff PASS                 +9.95      0           +4.0      0         0    4,153
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -43,3 +47,5 @@ Records
    r09_slice_route
    r11_slice_routed
    r13_slice_write_clocks
+   r14_top_first_route
+   r15_slice_signoff

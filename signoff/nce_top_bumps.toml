@@ -74,6 +74,20 @@ sources.VDD = [
   ["M9", 226.080, 181.000],
   ["M9", 226.080, 219.000],
   ["M9", 226.080, 225.000],
+  ["M9", 276.080, 19.000],
+  ["M9", 276.080, 25.000],
+  ["M9", 276.080, 31.000],
+  ["M9", 276.080, 69.000],
+  ["M9", 276.080, 75.000],
+  ["M9", 276.080, 81.000],
+  ["M9", 276.080, 119.000],
+  ["M9", 276.080, 125.000],
+  ["M9", 276.080, 131.000],
+  ["M9", 276.080, 169.000],
+  ["M9", 276.080, 175.000],
+  ["M9", 276.080, 181.000],
+  ["M9", 276.080, 219.000],
+  ["M9", 276.080, 225.000],
 ]
 sources.VSS = [
   ["M9", 51.080, 44.000],
