@@ -22,7 +22,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
+.PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
   signoff flat-timing power-ratio regfile-enables top-abstract bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
@@ -99,9 +99,15 @@ $(BUILD)/nce_slice/floorplan.tcl: $(SLICE_STAT) flow/floorplan.py
 # floorplan plan allows.
 SPINE_WIDTH ?= 60
 
-$(BUILD)/nce_top/floorplan.tcl: $(SLICE_RESULTS)/nce_slice.lef flow/floorplan.py Makefile
-	$(PYTHON) flow/floorplan.py top $(SLICE_RESULTS)/nce_slice.lef $@ $(if $(SPINE_WIDTH),--spine-width $(SPINE_WIDTH))
-	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+# The outline is written afresh each time and replaces the old one only when
+# its numbers change, so that a new Makefile or slice view alone does not
+# restart the top from its floorplan.
+$(BUILD)/nce_top/floorplan.tcl: FORCE
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/floorplan.py top $(SLICE_RESULTS)/nce_slice.lef $@.new $(if $(SPINE_WIDTH),--spine-width $(SPINE_WIDTH))
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(TOP_RESULTS)/2_1_floorplan.odb; fi
+
+FORCE:
 
 floorplan: $(BUILD)/nce_slice/floorplan.tcl
 

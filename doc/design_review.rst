@@ -69,8 +69,8 @@ First review
        and by ``ctl_wake`` held while the block is read.
      - bench run ``idle`` (first block after a long idle, bit-exact) and a
        slice assertion that reset implies the root enable, passing; the
-       netlist simulation from random state is the sign-off gate simulation,
-       not run yet
+       sign-off gate simulation from random and all-ones states passes on
+       the routed slice (run r15), TOP_GATESIM
    * - R8
      - A toggle crossing misloaded settings when one side was reset.
      - high
@@ -82,15 +82,16 @@ First review
      - medium
      - The north and south slice pairs' streams merge at each end; spine
        width set from the cut count.
-     - global route of the top, not run yet
+     - global route of the top: with the 46.44 um spine it overflowed in the
+       middle of the spine (run r14); widened to 60 um, 0 overflow (run r16)
    * - R10
      - Four 64x64 register files do not fit in a column along the slice
        edge.
      - medium
      - Two columns of two, one mirrored, facing a 10 to 12 um channel.
      - ``checks/floorplan.py`` in CI: two columns of two facing an 11 um
-       channel, passing on the placed slice; hold buffers and overflow at
-       the register-file pins not measured yet
+       channel, passing on the placed slice; the routed slice has no
+       overflow or router violation there (runs r11 and r13)
 
 Second review
 -------------
@@ -121,8 +122,9 @@ Second review
      - medium
      - Port budgets are referred to the mean clock arrival at the port
        registers, and the stream registers are held within 30 ps of it.
-     - sign-off timing with propagated clocks (port budgets and skew at port
-       registers), not run yet
+     - sign-off timing with propagated clocks: the slice's port registers
+       are within 19.8 ps of the mean and every slack check passes (run
+       r15); TOP_PORTS
    * - S3
      - After a core reset alone, a receiver that was not reset pairs new
        packets with old headers.

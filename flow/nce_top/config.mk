@@ -33,6 +33,7 @@ export ADDITIONAL_LEFS = \
 export ADDITIONAL_LIBS = \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(SLICE_RESULTS)/nce_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners

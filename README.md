@@ -12,30 +12,16 @@ spine between them.
 
 <img src="runs/img/nce_top_place.png" width="360" alt="nce_top placed: four slice partitions either side of the spine">
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their designed floorplans, and meet the period at placement in the
-functional mode. The slice's clock tree is in trial (r08); the top's clock
-tree, routing, GDS and the full sign-off run are not done yet, and the RTL is
-not frozen. The table gives each target with the figure that was measured and
-the run in `runs/` that gave it. The bench, mutant and coverage figures are
-those of `make ci` on the commit that carries this README; each run record
-says which RTL and settings it used.
+**Status.** The slice (`nce_slice`) is signed off: `signoff run
+signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15). The top
+(`nce_top`) is routed to GDS and its sign-off run is in r16/r17, with every
+check that failed on the list in `signoff/pending`. The RTL is frozen (see the
+specification, Floorplan), and the table gives each target with the figure
+that was measured and the run in `runs/` that gave it. Bench, mutant and
+coverage figures are those of `make ci` on the commit that carries this
+README.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench on the RTL |
-| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench on the RTL |
-| setup at SS, 909 ps | within 45 ps at placement, met at sign-off | slice +46.5 ps, top +65.4 ps at placement (functional SDC, ideal clocks) | r04, r07 |
-| cells per slice | 26,000 planned | 25,267 logic cells, 27,866 in all | r04 |
-| cells of the top | 13,000 planned | 17,155 logic cells, 18,998 in all (signoff size); 20,297 placed | r07 |
-| slice outline | square, 54% utilization | 103.14 um square, 53.7% as sized | r04 |
-| clock insertion and skew | 600 ps and 100 ps, flat | slice alone 290 to 325 ps, 36 ps spread, against its 250 ps share; the top's tree and the flat measurement are not done | r08 |
-| SLVT share | at most 25% | 0% of 128,481 cells over the top and four slices (`make vt-share`) | r04, r07 |
-| idle and quarter-load power | 15% and 40% of full load | not measured | - |
-| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% at placement (`make gated-flops`) | r04, r07 |
-| static IR drop | 3% per rail at 1.25 x full load | not measured | - |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 16, slice 30 and 18 | signoff mutants on the RTL |
-| coverage | 90% of lines and branches | passing at both levels | signoff coverage on the RTL |
+TARGETS_TABLE
 
 ## Using it
 
@@ -57,14 +43,31 @@ global placement and holds it to its floorplan and scan targets
 (`checks/floorplan.py`), and runs `signoff run --early` on the placed slice and
 on the synthesized top.
 
-Other targets: `make place` takes both levels through placement, the top on an
-abstract of the placed slice; `make four-state` runs a short Icarus simulation
-in which no control output may be unknown after reset; `make vt-share` counts
-SLVT cells on the placed levels; `make gated-flops` counts the flops behind
-leaf clock gates; `make scan-shift` pushes a pattern through every scan
-chain of both placed levels; `make pictures` redraws the layout pictures in
-`runs/img`; `make cases` rewrites `tests/cases` from `tests/generate_cases.py`.
-Build results go to `build/`.
+`make signoff` builds both levels from a clean checkout to GDS
+(`make slice-final`, the slice's three timing views, `make top-final`, the
+top's views), runs `signoff run --record` on `signoff/nce_slice.toml` and then
+`signoff/nce_top.toml`, and then the project's own target scripts, each of
+which prints its figure and fails past its limit:
+
+| target | script | what it reads |
+|---|---|---|
+| `make flat-timing` | `checks/flat_timing.sh` | both final netlists and SPEFs, flat, func and shift at SS and FF: slack, clock insertion (600 ps) and skew (100 ps) |
+| `make power-ratio` | `checks/power_ratio.sh` | Verilator runs of the bench on both final netlists, standard-cell power at SS: idle (15%) and quarter load (40%) of full load |
+| `make regfile-enables` | `checks/regfile_enables.py` | the quarter-load and idle netlist runs: every register-file enable with an access, none at idle |
+| `make scan-shift SCAN_SHIFT_STAGE=6_final` | `checks/scan_shift.sh` | every scan chain of both levels on the final netlists, in Icarus |
+| `make four-state` | `tests/four_state/run.sh` | no control output unknown after reset, in Icarus |
+| `make vt-share CHECK_STAGE=6_final` | `checks/vt_share.py` | SLVT share of cells per level and in all (25%) |
+| `make gated-flops CHECK_STAGE=6_final` | `checks/gated_flops.py` | flops behind leaf clock gates per level (90%) |
+| in `make ci` | `checks/floorplan.py` | slice outline, squareness and utilization from the databases, pins, macros and scan chains |
+
+Each of these was seen to fail on a bad input (a broken chain, a missing or
+mismatched SPEF, a relaxed limit, a wrong dump scope, a forced enable); the
+run records say how. `flow/ir_map.py` draws the drop map from signoff's node
+voltages, and `make bump-sources` rewrites the top's feed points under its
+bumps (`signoff/nce_top_bumps.toml`). `make place` takes both levels through
+placement, `make pictures` redraws the placed layouts in `runs/img`, and
+`make cases` rewrites `tests/cases` from `tests/generate_cases.py`. Build
+results go to `build/`.
 
 ## Layout of the repository
 
