@@ -70,7 +70,9 @@ First review
      - bench run ``idle`` (first block after a long idle, bit-exact) and a
        slice assertion that reset implies the root enable, passing; the
        sign-off gate simulation from random and all-ones states passes on
-       the routed slice (run r15), TOP_GATESIM
+       the routed slice (run r15); at the top every run stops at a slice
+       assertion that judges state before the slice's reset has acted (run
+       r17, open)
    * - R8
      - A toggle crossing misloaded settings when one side was reset.
      - high
@@ -124,7 +126,8 @@ Second review
        registers, and the stream registers are held within 30 ps of it.
      - sign-off timing with propagated clocks: the slice's port registers
        are within 19.8 ps of the mean and every slack check passes (run
-       r15); TOP_PORTS
+       r15); at the top the ports' checks pass and the clock-gating check
+       of one input enable misses by 23.5 ps (run r17, open)
    * - S3
      - After a core reset alone, a receiver that was not reset pairs new
        packets with old headers.

@@ -26,6 +26,8 @@ r12    nce_top     clock tree, failed           -55.9      -           -        
 r13    nce_slice   GDS                          +9.95      0           +4.0      0         0    4,153
 r14    nce_top     global route, stopped        -          -           -         >0        -    -
 r15    nce_slice   signoff PASS                 +9.95      0           +4.0      0         0    4,153
+r16    nce_top     GDS                          -28.8      -0.13       -         0         0    -
+r17    nce_top     signoff run, open            -23.5      -0.12       -16.5     0         0    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -49,3 +51,4 @@ Records
    r13_slice_write_clocks
    r14_top_first_route
    r15_slice_signoff
+   r17_top_signoff

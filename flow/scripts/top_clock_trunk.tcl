@@ -31,16 +31,7 @@ foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == inpu
   }
 }
 
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 # insert_buffer appends a number to the names, so buffers are kept by handle
 proc trunk_buffer {net pins x y name {cell ""}} {
@@ -89,49 +80,7 @@ if {$::env(NCE_TOP_DELAY_BUFFERS) > 0} {
 }
 
 # Leaf gates in groups by k-means on their positions, one buffer each
-proc centroid {pins} {
-  set sx 0.0
-  set sy 0.0
-  foreach pin $pins {
-    lassign [pin_location $pin] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set n [llength $pins]
-  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
-}
-
-set group_count [expr {max(1, int(ceil([llength $gate_pins] / double($::env(NCE_TRUNK_FANOUT)))))}]
-set sorted [lsort -command {apply {{a b} {
-  lassign [pin_location $a] ax ay
-  lassign [pin_location $b] bx by
-  expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}
-}}} $gate_pins]
-set centres {}
-for {set k 0} {$k < $group_count} {incr k} {
-  lappend centres [pin_location [lindex $sorted [expr {$k * [llength $sorted] / $group_count}]]]
-}
-for {set round 0} {$round < 20} {incr round} {
-  set members [lrepeat $group_count {}]
-  foreach pin $gate_pins {
-    lassign [pin_location $pin] x y
-    set best 0
-    set best_distance 1e30
-    for {set k 0} {$k < $group_count} {incr k} {
-      lassign [lindex $centres $k] cx cy
-      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$distance < $best_distance} {
-        set best $k
-        set best_distance $distance
-      }
-    }
-    lset members $best [concat [lindex $members $best] [list $pin]]
-  }
-  set centres {}
-  foreach group $members {
-    if {[llength $group]} { lappend centres [centroid $group] } else { lappend centres {0 0} }
-  }
-}
+lassign [kmeans_groups $gate_pins $::env(NCE_TRUNK_FANOUT) {$y}] members centres
 
 set index 0
 foreach group $members centre $centres {

@@ -10,18 +10,41 @@ per block on a 256-bit AXI4-Stream. Four hardened encoder slices
 dealer, the rate loop, the egress and a configuration ring in a vertical
 spine between them.
 
-<img src="runs/img/nce_top_place.png" width="360" alt="nce_top placed: four slice partitions either side of the spine">
+<img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
 **Status.** The slice (`nce_slice`) is signed off: `signoff run
 signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15). The top
-(`nce_top`) is routed to GDS and its sign-off run is in r16/r17, with every
-check that failed on the list in `signoff/pending`. The RTL is frozen (see the
+(`nce_top`) is routed to GDS (r16) and its sign-off run (r17) is not clean:
+four checks fail, each listed in `signoff/pending` with its figure and cause,
+and the project's flat timing fails on the same paths. The RTL is frozen (see the
 specification, Floorplan), and the table gives each target with the figure
 that was measured and the run in `runs/` that gave it. Bench, mutant and
 coverage figures are those of `make ci` on the commit that carries this
 README.
 
-TARGETS_TABLE
+| target | requirement | measured | run |
+|---|---|---|---|
+| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r15 and r17 |
+| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r15 and r17 |
+| slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +9.95 ps at SS, hold +4.0 ps at FF | r15 |
+| top sign-off | SIGNOFF PASS | not met: electrical, slack, clocks and gatesim fail (`signoff/pending`) | r17 |
+| setup and hold at the top | met at every corner | setup -23.5 ps (func, SS), hold -16.5 ps (FF), removal -98.8 ps (shift) | r17 |
+| clock insertion, flat | at most 600 ps at SS | 444 to 523 ps (`make flat-timing`) | r17 |
+| clock skew, flat | at most 100 ps at SS | 79 ps on core_clk, 43 ps on ring_clk | r17 |
+| slice clock share (plan) | 250 ps from the slice pin | 243 to 279 ps, mean 236 ps | r13 |
+| top clock to slice pins (plan) | 300 ps | 215 ps at the balancing step | r16 |
+| cells per slice | 26,000 planned | 25,267 logic cells, 27,866 after synthesis, 29,067 placed | r15 |
+| cells of the top | 13,000 planned | 17,155 logic cells (signoff size) | r07, r17 |
+| slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized, 56.1% routed with the register files | r04, r15 |
+| top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r16 |
+| SLVT share | at most 25% | 0% at both levels | r17 |
+| idle and quarter-load power | 15% and 40% of full load | top 11.0% and 39.6%, slices 1.7% and 32.9%, all 3.5% and 34.2% (`make power-ratio`) | r17 |
+| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r17 |
+| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r17 |
+| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.21%, top 1.88% (VSS) with bumps as sources | r15, r17 |
+| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 8 own chains of 40 at its ports (longest 600); shift passes on the final netlists | r17 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 16, slice 30 and 18 | signoff mutants on the RTL |
+| coverage | 90% of lines and branches | slice 100% and 99.5%; passing at the top | r15, r17 |
 
 ## Using it
 
