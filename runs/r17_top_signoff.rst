@@ -38,7 +38,22 @@ database, with the project's own checks beside it:
            fail synth/test=workload: fails from seed1, seed2, seed3: %Error: nce_packer.sv:105: Assertion failed in nce_top_tb.dut.u_u_slice2.u_packer: nce_packer: block starts with fill 162
    PASS  routing, lvs, ir, power, bench, coverage, equiv, rtl, crossings, sdc, constrained, exceptions, corners, parasitics, macros
 
-SIGNOFF_TAIL
+::
+
+   PASS  mutants      2 of 2 items passed, 1274 s
+   PASS  drc          3 of 3 items passed, 1292 s
+           note: the deck ran on 140 of the die's 696 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL nce_top (not signed off): 25 passed; failed: gatesim, slack, clocks, electrical
+
+The verdict is FAIL rather than OPEN because ``signoff/pending`` was written
+while this run was going. Other figures of the run: 16,954 logic cells of
+the top's own (118,022 over both levels), 85.5 mW in the workload run with
+81.7 mW of it in the slices and register files, a static drop of 1.875%
+(VSS), 356,759 um of wire, no router or deck marker, 99.1% of lines and 95.9%
+of branches covered, and 28 of 30 mutants caught (16 of 20 in control
+logic). The new survivors are the dealer's wake term stuck at 1 and a clock
+gate's reset term in the settings path, both power-only.
 
 What each failure is, as far as the reports show:
 

@@ -18,3 +18,23 @@ nce_slice,setup_slack_ns,0.00995
 nce_slice,synth_cells,27866
 nce_slice,timed_endpoints,17914
 nce_slice,wire_length_um,143204
+nce_top,bench_cycles,3548
+nce_top,bench_header_latency_cycles,84
+nce_top,bench_idle_end_ns,6375
+nce_top,bench_idle_start_ns,921
+nce_top,bench_load_end_ns,1636
+nce_top,bench_load_start_ns,921
+nce_top,bench_samples_per_cycle,16
+nce_top,cell_area_um2,3384.51
+nce_top,core_area_um2,63947.9
+nce_top,die_area_um2,65050.1
+nce_top,excepted_endpoints,576
+nce_top,exceptions,14
+nce_top,hold_slack_ns,-0.098814
+nce_top,max_delays_ns,0.909
+nce_top,period_ns,0.909
+nce_top,power_mw,85.5287
+nce_top,setup_slack_ns,-0.023487
+nce_top,synth_cells,18835
+nce_top,timed_endpoints,21540
+nce_top,wire_length_um,356759

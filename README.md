@@ -34,7 +34,7 @@ README.
 | slice clock share (plan) | 250 ps from the slice pin | 243 to 279 ps, mean 236 ps | r13 |
 | top clock to slice pins (plan) | 300 ps | 215 ps at the balancing step | r16 |
 | cells per slice | 26,000 planned | 25,267 logic cells, 27,866 after synthesis, 29,067 placed | r15 |
-| cells of the top | 13,000 planned | 17,155 logic cells (signoff size) | r07, r17 |
+| cells of the top | 13,000 planned | 16,954 logic cells (signoff size); 118,022 over both levels | r17 |
 | slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized, 56.1% routed with the register files | r04, r15 |
 | top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r16 |
 | SLVT share | at most 25% | 0% at both levels | r17 |
@@ -44,7 +44,7 @@ README.
 | static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.21%, top 1.88% (VSS) with bumps as sources | r15, r17 |
 | scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 8 own chains of 40 at its ports (longest 600); shift passes on the final netlists | r17 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 16, slice 30 and 18 | signoff mutants on the RTL |
-| coverage | 90% of lines and branches | slice 100% and 99.5%; passing at the top | r15, r17 |
+| coverage | 90% of lines and branches | slice 100% and 99.5%, top 99.1% and 95.9% | r15, r17 |
 
 ## Using it
 
