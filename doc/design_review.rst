@@ -70,9 +70,8 @@ First review
      - bench run ``idle`` (first block after a long idle, bit-exact) and a
        slice assertion that reset implies the root enable, passing; the
        sign-off gate simulation from random and all-ones states passes on
-       the routed slice (run r15); at the top every run stops at a slice
-       assertion that judges state before the slice's reset has acted (run
-       r17, open)
+       the routed slice (runs r15 and r18) and on the routed top once the
+       slices' assertions waited for reset (run r18)
    * - R8
      - A toggle crossing misloaded settings when one side was reset.
      - high

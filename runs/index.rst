@@ -28,6 +28,7 @@ r14    nce_top     global route, stopped        -          -           -        
 r15    nce_slice   signoff PASS                 +9.95      0           +4.0      0         0    4,153
 r16    nce_top     GDS                          -28.8      -0.13       -         0         0    -
 r17    nce_top     signoff run, open            -23.5      -0.12       -16.5     0         0    -
+r18    both        gate-level runs, slice PASS  -          -           -         -         -    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -52,3 +53,4 @@ Records
    r14_top_first_route
    r15_slice_signoff
    r17_top_signoff
+   r18_assertions_wait_for_reset

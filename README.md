@@ -13,10 +13,13 @@ spine between them.
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
 **Status.** The slice (`nce_slice`) is signed off: `signoff run
-signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15). The top
+signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15, and
+r18 on the landed RTL). The top
 (`nce_top`) is routed to GDS (r16) and its sign-off run (r17) is not clean:
-four checks fail, each listed in `signoff/pending` with its figure and cause,
-and the project's flat timing fails on the same paths. The RTL is frozen (see the
+three checks fail (electrical, slack, clocks), each listed in
+`signoff/pending` with its figure and cause, and the project's flat timing
+fails on the same paths. A fourth, the gate-level runs, passes since the
+slices' RTL assertions wait for reset (r18). The RTL is frozen (see the
 specification, Floorplan), and the table gives each target with the figure
 that was measured and the run in `runs/` that gave it. Bench, mutant and
 coverage figures are those of `make ci` on the commit that carries this
@@ -26,8 +29,8 @@ README.
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r15 and r17 |
 | header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r15 and r17 |
-| slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +9.95 ps at SS, hold +4.0 ps at FF | r15 |
-| top sign-off | SIGNOFF PASS | not met: electrical, slack, clocks and gatesim fail (`signoff/pending`) | r17 |
+| slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +9.95 ps at SS, hold +4.0 ps at FF | r15, r18 on the landed RTL |
+| top sign-off | SIGNOFF PASS | not met: electrical, slack and clocks fail (`signoff/pending`); gate-level runs pass | r17, r18 |
 | setup and hold at the top | met at every corner | setup -23.5 ps (func, SS), hold -16.5 ps (FF), removal -98.8 ps (shift) | r17 |
 | clock insertion, flat | at most 600 ps at SS | 444 to 523 ps (`make flat-timing`) | r17 |
 | clock skew, flat | at most 100 ps at SS | 79 ps on core_clk, 43 ps on ring_clk | r17 |
