@@ -121,6 +121,11 @@ netlist given as the top, a limit relaxed past 600 ps, a dump read at the
 wrong scope (activity on 0.17% of the pins), and a quarter-load dump with one
 write gate's enable forced high (283 enabled cycles with no access).
 
+The top's own views (``make top-abstract``: LEF, and slow, typical and fast
+Liberty, one corner a session) were written from the r16 database. Unlike
+the slice's, they keep the SDC's driving cell on ``core_clk``, which stands
+for the chip's clock driver.
+
 The static drop with the bumps as sources is 1.40% on VDD and 1.88% on VSS,
 against 1.9%. The map (VDD left, VSS right, red at 6.7 mV and above):
 
