@@ -13,17 +13,16 @@ spine between them.
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
 **Status.** The slice (`nce_slice`) is signed off: `signoff run
-signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15, and
-r18 on the landed RTL). The top
-(`nce_top`) is routed to GDS (r16) and its sign-off run (r17) is not clean:
-three checks fail (electrical, slack, clocks), each listed in
-`signoff/pending` with its figure and cause, and the project's flat timing
-fails on the same paths. A fourth, the gate-level runs, passes since the
-slices' RTL assertions wait for reset (r18). The RTL is frozen (see the
-specification, Floorplan), and the table gives each target with the figure
-that was measured and the run in `runs/` that gave it. Bench, mutant and
-coverage figures are those of `make ci` on the commit that carries this
-README.
+signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15, and r18
+on the landed RTL). The top (`nce_top`) is routed to GDS (r16), and its
+sign-off run (r17) is not clean. Three checks fail (electrical, slack and
+clocks), each listed in `signoff/pending` with its figure and cause, and the
+project's flat timing fails on the same paths. The gate-level runs, which also
+failed in r17, pass since the slices' RTL assertions wait for reset (r18). The
+RTL is frozen (see the specification, Floorplan). The table gives each target
+with the figure that was measured and the run in `runs/` that gave it. Bench,
+mutant and coverage figures are those of `make ci` on the commit that carries
+this README.
 
 | target | requirement | measured | run |
 |---|---|---|---|
