@@ -29,6 +29,7 @@ r15    nce_slice   signoff PASS                 +9.95      0           +4.0     
 r16    nce_top     GDS                          -28.8      -0.13       -         0         0    -
 r17    nce_top     signoff run, open            -23.5      -0.12       -16.5     0         0    -
 r18    both        gate-level runs, slice PASS  -          -           -         -         -    -
+r19    nce_top     signoff OPEN                 -23.5      -0.12       -16.5     0         0    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock

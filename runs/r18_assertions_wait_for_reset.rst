@@ -42,4 +42,13 @@ same database:
 Its figures are those of r15, and the same two control-logic mutants
 survive.
 
-The top's other checks were not run again. Their figures stay those of r17.
+**r19** is the top's full sign-off run again, on the landed RTL and the
+r16 database, with the pending list in place::
+
+   PASS  gatesim      24 of 24 items passed, 517 s
+   PASS  mutants      2 of 2 items passed, 1348 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN nce_top (not signed off): 26 passed; open: slack, clocks, electrical
+
+The open checks and their figures are those of r17, since the database is the
+same.

@@ -15,10 +15,11 @@ spine between them.
 **Status.** The slice (`nce_slice`) is signed off: `signoff run
 signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15, and r18
 on the landed RTL). The top (`nce_top`) is routed to GDS (r16), and its
-sign-off run (r17) is not clean. Three checks fail (electrical, slack and
-clocks), each listed in `signoff/pending` with its figure and cause, and the
-project's flat timing fails on the same paths. The gate-level runs, which also
-failed in r17, pass since the slices' RTL assertions wait for reset (r18). The
+sign-off run ends in SIGNOFF OPEN (r19): 26 checks pass, and three
+(electrical, slack and clocks) fail, each listed in `signoff/pending` with
+its figure and cause. The project's flat timing fails on the same paths. The
+gate-level runs, which failed in r17, pass since the slices' RTL assertions
+wait for reset (r18). The
 RTL is frozen (see the specification, Floorplan). The table gives each target
 with the figure that was measured and the run in `runs/` that gave it. Bench,
 mutant and coverage figures are those of `make ci` on the commit that carries
@@ -29,7 +30,7 @@ this README.
 | throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r15 and r17 |
 | header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r15 and r17 |
 | slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +9.95 ps at SS, hold +4.0 ps at FF | r15, r18 on the landed RTL |
-| top sign-off | SIGNOFF PASS | not met: electrical, slack and clocks fail (`signoff/pending`); gate-level runs pass | r17, r18 |
+| top sign-off | SIGNOFF PASS | OPEN: electrical, slack and clocks fail (`signoff/pending`), 26 checks pass | r19 |
 | setup and hold at the top | met at every corner | setup -23.5 ps (func, SS), hold -16.5 ps (FF), removal -98.8 ps (shift) | r17 |
 | clock insertion, flat | at most 600 ps at SS | 444 to 523 ps (`make flat-timing`) | r17 |
 | clock skew, flat | at most 100 ps at SS | 79 ps on core_clk, 43 ps on ring_clk | r17 |
