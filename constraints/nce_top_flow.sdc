@@ -80,7 +80,9 @@ set_max_delay 5000 -from [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Bound both resets to one core period and drop their hold checks. They assert
-# asynchronously and are released through two-stage synchronizers.
+# asynchronously and are released through two-stage synchronizers. Test mode
+# bypasses the synchronizers, but the tester holds both resets high through
+# scan shift, so no removal check is due there either.
 set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

@@ -20,6 +20,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode opens every clock gate and bypasses the reset synchronizers during shift.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets deasserted through shift and pulses them only
+# with the shift clock stopped (specification, test protocol). With the
+# synchronizers bypassed, a reset edge during shift would have no removal
+# margin against the port clock.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,7 +36,7 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # Core ports
-set core_inputs [get_ports {core_rst_n s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready}]
+set core_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tdest}]
 for {set chain 0} {$chain < 40} {incr chain} {
   if {$chain == 7} continue
@@ -44,7 +49,7 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Ring ports and chain 7
-set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_update ring_capture scan_in[7]}]
+set ring_inputs [get_ports {ring_in ring_shift ring_update ring_capture scan_in[7]}]
 set ring_outputs [get_ports {ring_out scan_out[7]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs

@@ -9,6 +9,12 @@ synth = "build/nce_top/results/asap7/nce_top/base/1_2_yosys.v"
 odb = "build/nce_top/results/asap7/nce_top/base/6_final.odb"
 gds = "build/nce_top/results/asap7/nce_top/base/6_final.gds"
 
+# Power, and the drop from it, over the workload run's stretch at the full
+# input rate, which the requirements call full load
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [timing]
 # ring and core crossings, and the reset assertion paths, are bounded to one core period
 max_delay_ns = 0.909
@@ -61,15 +67,10 @@ scheme = "qualified"
 from = ["u_ring*settings_transfer", "u_config*status_snapshot"]
 reason = "held while their request is up; the core loads the transfer register on a rising synchronized request, and the ring copies the snapshot on a rising synchronized status request"
 
-# Resets
+# Resets. Shift holds both at 1 by case analysis (the test protocol keeps
+# them deasserted through shift), so only the functional mode has them.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync and u_ring_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester drives both resets as inputs of their own clocks"

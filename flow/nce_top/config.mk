@@ -85,7 +85,14 @@ export PLACE_DENSITY = 0.62
 # the spine's groups balanced against the slices' pins plus the slices' own
 # mean insertion before timing repair
 export PRE_CTS_TCL = $(NCE_SCRIPTS)/top_clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+# Buffer trees on control ports that repair leaves alone (test_mode)
+export NCE_CONTROL_FANOUT = 16
+export NCE_CONTROL_LEAF_BUFFER = BUFx4_ASAP7_75t_R
+export NCE_CONTROL_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+# Leaf clusters of at most 12 sinks within 20 um, since the stock 50 um
+# leaves under the rate loop's gates reached 97 ps of slew at typical (run r17)
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
 export NCE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export NCE_TRUNK_FANOUT = 8
 export NCE_TOP_DELAY_BUFFERS ?= 4
@@ -104,7 +111,12 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/clock_layers.tcl
 export OR_SEED = 7
+
+# Hold repair on extracted parasitics after detailed routing
+export POST_FILLCELL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
+export NCE_ECO_HOLD_MARGIN_PS = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl

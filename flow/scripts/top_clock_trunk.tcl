@@ -3,6 +3,8 @@
 
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] control_buffers.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
