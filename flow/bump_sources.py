@@ -7,6 +7,10 @@ import sys
 import odb
 
 PITCH = 50.0
+# The die holds six 50 um columns and five rows of one rail but only five
+# and four of a lattice 25 um further in both directions. VDD takes the
+# outer columns and VSS the outer rows, so the rails get 24 and 25 bumps
+# where the plain offset gave 30 and 20 and VSS dropped 1.88% (run r17).
 VSS_OFFSET = 25.0
 PAD = 16.0
 ALONG = (-6.0, 0.0, 6.0)
@@ -23,11 +27,11 @@ def straps(block, net_name, layer):
     return sorted(set(found))
 
 
-def bump_centres(width, height, offset):
+def bump_centres(width, height, x_offset, y_offset):
     centres = []
-    x = PITCH / 2 + offset
+    x = PITCH / 2 + x_offset
     while x < width:
-        y = PITCH / 2 + offset
+        y = PITCH / 2 + y_offset
         while y < height:
             centres.append((x, y))
             y += PITCH
@@ -45,15 +49,15 @@ def main(database, output):
 
     lines = ["# Written by flow/bump_sources.py from the top's floorplan; do not edit.",
              "# One point a strap and 6 um apart along it, on every M9 strap of the",
-             "# rail under a 16 um bump pad. VDD bumps sit at 25 um + 50 um steps, and",
-             "# VSS bumps 25 um further in both directions.",
+             "# rail under a 16 um bump pad. VDD bumps sit at x = 25 um and y = 50 um",
+             "# plus 50 um steps, VSS bumps 25 um to the east and south of them.",
              "[power]"]
-    for net, offset in (("VDD", 0.0), ("VSS", VSS_OFFSET)):
+    for net, x_offset, y_offset in (("VDD", 0.0, VSS_OFFSET), ("VSS", VSS_OFFSET, 0.0)):
         rails = straps(block, net, "M9")
         if not rails:
             sys.exit(f"bump_sources: no M9 straps on {net}")
         points = []
-        for cx, cy in bump_centres(width, height, offset):
+        for cx, cy in bump_centres(width, height, x_offset, y_offset):
             for x, low, high in rails:
                 if abs(x - cx) > PAD / 2:
                     continue

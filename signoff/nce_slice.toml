@@ -6,6 +6,12 @@ synth = "build/nce_slice/results/asap7/nce_slice/base/1_2_yosys.v"
 odb = "build/nce_slice/results/asap7/nce_slice/base/6_final.odb"
 gds = "build/nce_slice/results/asap7/nce_slice/base/6_final.gds"
 
+# Power, and the drop from it, over the workload run's stretch at the full
+# input rate, which the requirements call full load
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nce_slice_func.sdc"]
