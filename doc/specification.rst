@@ -372,15 +372,110 @@ is pipelined.
 Only ``LANES = 4`` is built. The accepted value 2 would read a block in 128
 cycles and halve the throughput, and 3 would split a group across cycles.
 
+Size
+----
+
+The requirements estimated 26,000 cells for each slice and 13,000 for the
+top's own logic. The slice has 25,267 logic cells, buffers and ties aside
+(27,866 after synthesis, 29,067 placed, run r15). The top's own logic came
+out at 16,954 cells, 30% over the estimate, and that count replaces it.
+Nothing was added to the design or taken out of it to meet the estimate.
+Over both levels that is ``16,954 + 4 x 25,267 = 118,022`` cells, against
+about 117,000.
+
+The table counts the routed top of run r16 (``6_final.odb``), the database
+that runs r17 and r19 checked, by instance name. A unit's row holds the
+cells that synthesis made for it, scan flops and clock gates included. The
+cells that the flow added are rows of their own, wherever they sit in the
+hierarchy. Fill and decap cells (57,081), tap cells (850), end caps (7,024),
+the eight register files and the four slices are not counted.
+
+=================================================  =======  ======  =====  ==========
+unit or added cells                                planned  cells   flops  area (um2)
+=================================================  =======  ======  =====  ==========
+``u_ingress``                                      3,000    1,873   581    303.2
+``u_input_buffer``, without its register files              1,057   516    217.4
+``u_dealer``                                       3,500    3,595   781    562.1
+``u_rate_loop``                                    1,500    3,142   452    444.9
+``u_egress``                                       3,500    5,924   1,704  998.5
+``u_config``                                                445     161    78.5
+``u_ring``                                         1,200    873     322    162.6
+reset synchronizers (``u_core_reset_sync``,                 10      4      2.0
+``u_ring_reset_sync``)
+reset distribution and idle flag in ``nce_top``             35      5      5.5
+control and wrappers                               300
+**logic of the top's own**                         13,000   16,954  4,526  2,774.8
+tie cells                                                   536            23.4
+clock trunk and delay chain (our scripts)                   19             5.3
+clock balancing buffers (our scripts)                       180            18.4
+clock tree buffers (tree builder)                           479            125.7
+clock tree dummy loads (tree builder)                       297            41.1
+hold buffers                                                2,857          208.3
+repair buffers                                              1,329          126.4
+port buffers                                                833            61.1
+**all standard cells of the top**                           23,484  4,526  3,384.5
+=================================================  =======  ======  =====  ==========
+
+The estimate's ring figure covered the crossings to and from ``core_clk``,
+which the build splits into ``u_ring`` on ``ring_clk`` and ``u_config`` on
+``core_clk`` (1,318 cells together). Its 300 cells of control and wrappers
+covered the input buffer's wrappers, the reset synchronizers and the top's
+own registers, which came to 1,102. The flops column counts 4,512 scan
+flops, which is what the chains hold, and 14 synchronizer flops.
+
+The egress and the rate loop make most of the difference. The egress holds
+1,704 flops: a head and a skid register for packet words at each end of the
+spine (4 x 257 bits), the ``m_axis`` register and its skid register
+(2 x 258 bits), and the header registers. The rate loop keeps each slice's
+last sizing result until that slice's next block and forms the gain in a
+five-cycle pipeline of logarithms, differences and clamps, which is twice
+the logic that was estimated. The ingress came out 1,127 cells under its
+estimate. The input buffer's 516 flops are the registered read port of each
+pair (4 x 128 bits). The sign-off size check counts the same 16,954 cells
+(run r17).
+
 Clocks and clock gating
 -----------------------
 
 ``core_clk`` enters at the south-west corner. The top's trunk runs along the
 south margin to the foot of the spine, up the spine, and out to the four
-slice clock pins at the middle of each slice's spine-facing edge. The top's
-flops and register files are leaves of the same trunk. The budget is 300 ps
-from the port to a slice clock pin and 250 ps inside a slice, which leaves
-50 ps of the 600 ps limit.
+slice clock pins at the middle of each slice's spine-facing edge, with one
+branch buffer for each slice row on the spine's centre line so that all four
+pins see the same wire. The top's flops and register files are leaves of the
+same trunk, behind a short delay chain. Their groups are balanced to the
+arrival at the slice pins plus the slice's mean insertion from its pin
+(236 ps, run r13), so they sit among the slices' sinks.
+
+The 600 ps insertion limit and the 100 ps skew limit hold at SS flat over
+both levels, so each is split between the trunk and the slice. The first
+estimate gave the trunk 300 ps and the slice 250 ps. The split below is
+taken from the built trunk instead. The balancing step of run r16 put the
+slice pins at 214.5 ps on average (its 450.5 ps target less the 236 ps).
+In the flat analysis of run r17 the pins arrive at 202 to 234 ps, which is
+each slice's flat sink arrivals less its own. Inside the slice, the sinks
+are 243 to 279 ps from the pin (late arrivals, run r13).
+
+===========================================  =========  ======  ==================================
+share                                        insertion  skew    measured
+===========================================  =========  ======  ==================================
+trunk, port to the slice pins                250 ps     35 ps   202 to 234 ps, 32 ps apart (r17)
+slice, clock pin to its sinks                300 ps     40 ps   243 to 279 ps, 36 ps apart (r13)
+top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 ps above (r17)
+margin                                       50 ps      10 ps
+total                                        600 ps     100 ps  444 to 523 ps, 79 ps (r17)
+===========================================  =========  ======  ==================================
+
+The trunk's share is 16 ps above its latest pin. That covers the step from
+the flow's estimate to extracted parasitics, which moved the pins from
+214.5 ps on average to 202 to 234 ps. The slice's share covers its latest
+sink (279 ps) with 21 ps to spare. The slices' sinks span 445 to 513 ps in
+the flat analysis, and the top's own sinks are balanced into that window,
+so they need no insertion share. They may widen it by 15 ps, and they widen
+it by 11 ps (444 to 523 ps). The 50 ps margin is kept for a rebuilt trunk or
+slice tree, and the latest flat sink (523 ps) is 77 ps under the limit. The
+slice's share is checked from its clock pin, with late arrivals at SS and
+no driver on the port, and the flat limits with ``checks/flat_timing.sh`` on
+both routed levels.
 
 Port budgets are counted from the mean arrival of ``core_clk`` at the port
 registers, which is how the integrator balances the controller's clock spine
@@ -427,20 +522,34 @@ stand back to back near the centre, 20 um west of the packet files, with one
 pin edge toward the scaler and sizer and one toward the coder. The slice
 routes on M2 to M6.
 
+As sized, the slice fills 53.7% of its 100.98 um core. Routed, it has
+29,067 cells of 4,152.7 um2, and with the register files it fills 56.1%
+(run r15). The growth is mostly hold buffers, 1,174 of them after the clock
+tree (run r13). At that density the slice routed clean with +9.95 ps of
+setup slack (run r13).
+
 The top is a rectangle. The width of the spine comes from the signals that
 cross its middle, about 1,000, at 40% of the raw M3, M5 and M7 tracks, with M3
 lost over the two register-file columns:
 ``(1,000 / 0.4 + 464) / 64.2 tracks per um = 46.15 um``, so 46.44 um on the
 grid. That is wider than the two columns of files and their central logic
 column need (36.72 um). The top's first global route with that spine
-overflowed between the register-file columns (run r14), so the spine is
-widened to 60 um. The die is then
+overflowed (run r14). The overflow was horizontal, in the middle of the
+spine where the register files' pin edges, the crossbar and the slices'
+input pins meet, and a count of the wires along the spine does not see it.
+The spine is therefore widened to 60 um, where the same 1,000 signals take
+``1,000 / (60 x 64.2 - 464) = 29.5%`` of the tracks. With it the top's global
+route had no overflow, at 26.4% use of M3 and 23.2% of M5 (run r16). The
+die is then
 
 - wide: ``2 x 5 + 2 x 103.14 + 2 x 2 + 60 = 280.80 um`` (5 um margins, 2 um
   halos between the slices and the spine rows);
 - high: ``10 + 2 x 103.14 + 10 + 5 = 231.66 um`` (a 10 um south margin for the
   clock trunk and the stream pins, a 10 um gap between the south and north
   slice of a column, and a 5 um north margin).
+
+The routed top's die is 65,050.1 um2, that is 280.80 um by 231.66 um
+(run r17).
 
 ``u_slice0`` is placed R0 in the south-west, ``u_slice2`` MX in the
 north-west, ``u_slice1`` MY in the south-east and ``u_slice3`` R180 in the
@@ -469,6 +578,45 @@ on both clocks with ``scan_en`` and ``test_mode`` high. ``test_mode`` enables
 every clock gate and bypasses the reset synchronizers. The scan ports stand in
 the RTL with outputs tied low until the flow stitches the chains.
 
+Scan chains
+~~~~~~~~~~~
+
+The flow puts each clock's scan flops in a serpentine order over the placed
+rows and cuts that order into the number of chains that ``SCAN_CHAINS`` gives
+in the level's flow configuration: ``core_clk 8`` in the slice, and
+``core_clk 7 ring_clk 1`` in the top. On the final netlists of run r17 the
+chains are:
+
+==========================  ==========  ======  ==============
+chains                      scan flops  chains  longest
+==========================  ==========  ======  ==============
+slice, ``core_clk``         4,050       8       507
+top, ``core_clk``           4,195       7       600
+top, ``ring_clk``           317         1       317
+==========================  ==========  ======  ==============
+
+The top's 4,195 core flops would fit 6 chains of 700 with 5 flops to spare, so
+the top has 7 and keeps 100 flops of room in each. The slice has 8, which
+keeps its chains shorter than the top's, so the slices do not lengthen the
+shift (6 would hold 675 flops each). The top's ports carry 40 chains: its own
+on ``scan_in[7:0]`` and ``scan_out[7:0]``, chain 7 being the ring chain, and
+chain ``c`` of ``u_slice`` ``s`` on bit ``8 + 8s + c``. A shift therefore
+takes 600 clocks, 6 us at 100 MHz. The scan shift simulation passed through
+all 40 chains on the final netlists (run r17).
+
+Test protocol
+~~~~~~~~~~~~~
+
+The tester holds ``core_rst_n`` and ``ring_rst_n`` deasserted (high)
+throughout scan shift, and asserts them only while the shift clocks are
+stopped. In test mode the reset synchronizers are bypassed, so a reset port
+acts directly on the synchronizer flops' asynchronous resets and on every
+other register's reset, with no clocked stage in between. Shift-mode timing
+therefore holds both reset ports at 1 by case analysis. The flow's
+constraints keep no hold (removal) check from the reset ports, because in
+functional mode they pass through the two-stage synchronizers and in shift
+they are constant.
+
 Slice port budgets
 ------------------
 
@@ -482,7 +630,24 @@ leaves each side over 500 ps for its own part of the path.
 Power and IR drop
 -----------------
 
-IR drop is at most 3% per rail at 1.25 times full-load power, so 2.4% at the
-full-load power that sign-off computes. The slice and top drops add, so the
-slice gets 0.5% and the top 1.9%. Register files draw 1.4 mW (128x64) and
-0.9 mW (64x64) each at full access. Power is taken at SS, 0.63 V and 100 C.
+IR drop is at most 3% per rail at 1.25 times full-load power. A static drop
+scales with the current, so that is 2.4% at the full-load power that
+sign-off computes. The slice and top drops add, because a slice's grid hangs
+from the top's M7 straps at its M6 pins. The top's grid carries the current
+of the whole block from the bumps (85.5 mW in the workload run, 81.7 mW of
+it in the slices and register files, run r17), and a slice's grid only its
+own (15.2 mW, run r15), so the top takes the larger share: 1.9% for the top
+and 0.5% for the slice. Register files draw 1.4 mW (128x64) and 0.9 mW
+(64x64) each at full access. Power is taken at SS, 0.63 V and 100 C.
+
+=====  ======  ==================================================  ==========
+level  share   static drop, full load                              run
+=====  ======  ==================================================  ==========
+slice  0.5%    0.21% on the worst rail                             r15
+top    1.9%    1.88% on VSS and 1.40% on VDD, bumps as sources     r17, r19
+sum    2.4%    2.09%, so 2.6% at 1.25 times full load
+=====  ======  ==================================================  ==========
+
+The top has 0.02 points of its share left, so any change that adds current
+to the top's grid or takes metal out of it needs a new drop analysis. The
+slice has 0.29 points to spare.
