@@ -60,24 +60,43 @@ First review
      - high
      - The ingress always fills 16 rows and discards through the next
        ``tlast`` after a missing one; both set the framing error.
-     - bench runs ``framing`` and ``core_reset`` and model unit tests of
-       framing, passing
+     - bench run ``framing`` and model unit tests of framing, passing;
+       bench run ``core_reset`` resets the core alone with beat 7 of a block
+       next and blocks in flight, and offers that beat from the first cycle
+       after the reset ends. ``s_axis_tready`` must stay low for two ring
+       periods while the settings come back, and the beat must then open a
+       new block that codes bit-exact. Passing on RTL.
    * - R7
      - The slice root gate had no reset term and dropped the wake too early.
      - high
      - Root gate enabled by work, by the reset pipeline on the ungated clock,
        and by ``ctl_wake`` held while the block is read.
-     - bench run ``idle`` (first block after a long idle, bit-exact) and a
-       slice assertion that reset implies the root enable, passing; the
-       sign-off gate simulation from random and all-ones states passes on
-       the routed slice (runs r15 and r18) and on the routed top once the
-       slices' assertions waited for reset (run r18)
+     - bench run ``idle`` (first block after a long idle, bit-exact, and a
+       core reset pulse of half a period with every slice idle, after which
+       only the next block may come out), bench run ``core_reset`` (core
+       reset with every slice busy, then the first block on each slice
+       bit-exact) and a slice assertion that reset implies the root enable,
+       passing; the sign-off gate simulation from random and all-ones states
+       passes on the routed slice (runs r15 and r18) and on the routed top
+       once the slices' assertions waited for reset (run r18). A root gate
+       held open at idle only costs power, and no bench check sees it: the
+       dealer's wake and the scaler's busy term stuck open survive the
+       mutants check (run r19).
    * - R8
      - A toggle crossing misloaded settings when one side was reset.
      - high
      - Four-phase request and acknowledge with a transfer register.
-     - bench runs ``ring_reset``, ``core_reset`` and ``ring_config`` (status
-       ``loads`` equals updates plus core reset exits), passing
+     - bench run ``ring_reset``: a ring reset alone in mid-traffic, then a
+       write with ``ring_shift`` high from the first ring edge after the
+       reset ends. The first three edges carry ones that must be ignored,
+       so ``ring_out`` must stay 0 through the write, and the settings must
+       load whole. Bench run ``core_reset``: a core reset alone in
+       mid-traffic with two updates in flight, and the beat offered in the
+       first cycle after it held off until the settings are back. Bench run
+       ``idle``: ``s_axis_tready`` keeps its level on the first two core
+       edges after the earliest request edge, so no load passes the
+       synchronizer early. Bench run ``ring_config``: status ``loads``
+       equals updates plus core reset exits. Passing on RTL.
    * - R9
      - About 1,500 signals crossed the middle of the spine.
      - medium
@@ -133,8 +152,10 @@ Second review
      - high
      - The first header after a core reset carries a restart bit, and the
        receiver discards unpaired headers and any unfinished packet.
-     - bench run ``core_reset`` (restart bit on exactly that header),
-       passing
+     - bench run ``core_reset``: a core reset alone in mid-traffic. The
+       beat offered in the first cycle after it ends opens the first block
+       after the reset, whose header must carry the restart bit and the
+       ring's first block number, and no other header may. Passing on RTL.
    * - S4
      - A static version mask changes the choice of blocks already in
        flight.
@@ -149,7 +170,9 @@ Second review
      - medium
      - The transfer register has no reset and is written only while request
        and acknowledge are both low; a pending update waits.
-     - bench run ``ring_reset``: a ring reset swept over 16 offsets around
-       the request edge, each followed by headers that must show the old or
-       the new settings whole and a ``loads`` count of 0 or 1 more; passing
+     - bench run ``ring_reset``: a ring reset alone in mid-traffic whose
+       first ring edge after the reset carries a shift that must be ignored
+       (see R8), then a ring reset swept over 16 offsets around the request
+       edge, each followed by headers that must show the old or the new
+       settings whole and a ``loads`` count of 0 or 1 more; passing on RTL
        (15 loads completed, 1 kept the old settings)
