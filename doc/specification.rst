@@ -298,24 +298,33 @@ a rising synchronized request and raises its acknowledge; the ring drops the
 request after the acknowledge, and the core drops the acknowledge after the
 request. An update that arrives while a transfer is under way is kept pending
 and sent when the handshake is complete. The core applies new settings to
-every block dealt after the load, and takes the first block number only at
-the first load after a core reset.
+every block whose first group is requested after the load. A block whose
+first group was requested in the two cycles before the load keeps the old
+version mask and format but takes its gain under the new limits, and
+``target_bits`` acts one cycle after ``loop_shift``. The core takes the first
+block number only at the first load after a core reset.
 
 Status crosses the other way through a snapshot register, also without reset,
 that the core refreshes whenever its request and the synchronized acknowledge
 are both low. The ring copies it on a rising synchronized request. The status
-is therefore at most about 60 ring cycles old when it is captured.
+is therefore at most about 10 ring cycles old when it is captured.
 
 Resets
 ~~~~~~
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through two-stage synchronizers, one for each clock, and one register
-that distributes the synchronous reset. A domain's logic therefore leaves
-reset on the third rising edge of its clock after the reset input rises, and
-acts on its inputs from the fourth. The ring, for example, ignores
-``ring_shift`` on the first three rising edges of ``ring_clk`` after
-``ring_rst_n`` rises and shifts on the fourth. Core flops use
+that distributes the synchronous reset. The ring therefore leaves reset on the
+third rising edge of ``ring_clk`` after ``ring_rst_n`` rises and acts on its
+controls from the fourth: it ignores ``ring_shift`` on the first three edges
+and shifts on the fourth. The core's reset is held for three more cycles in
+the spine (``RESET_HOLD``), so the slices leave reset on the fourth edge of
+``core_clk`` and the spine on the sixth. Nothing of this shows at the ports,
+because ``s_axis_tready`` stays low until the core has its settings. A core
+reset must be held low for at least one ``ring_clk`` period (8 ns). A pulse of
+about 2 ns or less, while the ring has a request up, can reset the core
+without the ring seeing it, and the core then waits for settings that the
+ring never sends until a longer core reset or a ring reset. Core flops use
 a synchronous reset from the synchronizer, pipelined into each slice, so that
 every core flop except the synchronizers can be a scan flop. No port accepts a
 transfer while the logic behind it is in reset: ``s_axis_tready`` and
@@ -332,7 +341,8 @@ A ring reset alone sets the ring's registers, its shift register and its
 status copy to their defaults and drops a pending request. A load that the
 core has already seen requested may still complete, because the transfer
 register has no reset and holds its value. Otherwise the core keeps its
-settings until the next update.
+settings until the next update, or until a core reset, after which it loads
+the ring's settings, which are the defaults after a ring reset.
 
 Throughput and latency
 ----------------------
