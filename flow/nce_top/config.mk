@@ -106,17 +106,15 @@ export NCE_BALANCE_BLOCK_PINS = u_slice*/core_clk
 export NCE_BALANCE_BLOCK_INSERTION_PS ?= 236
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
-export HOLD_SLACK_MARGIN = 10
+export NCE_LEAF_BUFFERS_TO_SINKS = 1
+# Extraction read hold up to 26 ps worse than the global-route estimate
+# where leaf clock nets had wandered (r17), so repair keeps 15 ps
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/clock_layers.tcl
 export OR_SEED = 7
-
-# Hold repair on extracted parasitics after detailed routing
-export POST_FILLCELL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
-export NCE_ECO_HOLD_MARGIN_PS = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl

@@ -7,6 +7,10 @@
 # the target is instead the slices' clock pins plus the slices' own mean
 # insertion (NCE_BALANCE_BLOCK_PINS, NCE_BALANCE_BLOCK_INSERTION_PS), and the
 # slices' pins are no group.
+if {[info exists ::env(NCE_LEAF_BUFFERS_TO_SINKS)] && $::env(NCE_LEAF_BUFFERS_TO_SINKS)} {
+  source [file join [file dirname [info script]] leaf_buffers.tcl]
+}
+
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(NCE_SDC_FILE)
