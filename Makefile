@@ -25,7 +25,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-route top-final \
-  signoff flat-timing power-ratio regfile-enables top-abstract bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
+  signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
 
@@ -75,10 +75,45 @@ regfile-enables:
 signoff:
 	bash checks/signoff.sh
 
-top-abstract: $(TOP_RESULTS)/6_final.odb
-	$(call orfs,nce_top) do-generate_abstract CORNERS=slow
-	$(call orfs,nce_top) do-generate_abstract CORNERS=typ
-	$(call orfs,nce_top) do-generate_abstract CORNERS=fast
+# Top abstract, written as the slice's: one corner a session, from a copy of
+# its SDC without the driving cells of the two clock ports
+TOP_VIEWS := $(TOP_RESULTS)/nce_top.lef $(TOP_RESULTS)/nce_top_slow.lib \
+  $(TOP_RESULTS)/nce_top_typ.lib $(TOP_RESULTS)/nce_top_fast.lib $(TOP_RESULTS)/6_views.sdc
+top_clock_drive := ^set_driving_cell .*\[get_ports {\(core_clk\|ring_clk\)}\]$$
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb
+	test $$(grep -c '$(top_clock_drive)' $(TOP_RESULTS)/6_final.sdc) -eq 2
+	grep -v '$(top_clock_drive)' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
+	ln -sf 6_final.odb $(TOP_RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(TOP_RESULTS)/6_views.spef
+	$(call orfs,nce_top) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(call orfs,nce_top) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=6_views
+	$(call orfs,nce_top) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+
+top-abstract: $(TOP_VIEWS)
+
+# Hand-off views of both levels for chip integration, from the routed
+# databases, their abstracts and the sign-off run's parasitics. The folder
+# appears only when every view is written and read back. The supply pins go
+# on the slice's M6 straps and on the top's M8 and M9 meshes under the bumps.
+# HANDOFF moves the folder, and HANDOFF_CONSTRAINTS and HANDOFF_SIGNOFF take
+# the SDCs and the sign-off run from elsewhere, for a trial.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CONSTRAINTS ?= $(CURDIR)/constraints
+handoff_level = HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+  HANDOFF_INPUTS="results/asap7/nce_slice/base/=$(SLICE_RESULTS) results/asap7/nce_top/base/=$(TOP_RESULTS) \
+  constraints/=$(HANDOFF_CONSTRAINTS)" FLOW_HOME=$(FLOW_HOME) \
+  bash flow/handoff/level.sh $(1) $(2) $(HANDOFF).partial $(3)
+
+handoff:
+	rm -rf $(HANDOFF).partial
+	$(call handoff_level,nce_slice,$(SLICE_RESULTS),M6)
+	$(call handoff_level,nce_top,$(TOP_RESULTS),M8 M9)
+	$(PYTHON) flow/handoff/notes.py $(HANDOFF).partial $(HANDOFF_SIGNOFF)
+	$(PYTHON) flow/handoff/ir_report.py $(HANDOFF_SIGNOFF) $(HANDOFF).partial
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).partial $(HANDOFF)
 
 # Reference model and test cases
 model-test:

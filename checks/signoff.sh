@@ -35,4 +35,7 @@ step regfile_enables python3 checks/regfile_enables.py
 step slice_drop_map python3 flow/ir_map.py build/signoff/nce_slice/ir 0.63 build/signoff_steps/nce_slice_ir.png
 step top_drop_map python3 flow/ir_map.py build/signoff/nce_top/ir 0.63 build/signoff_steps/nce_top_ir.png
 
+# Hand-off views of both levels
+step handoff make handoff
+
 summary

@@ -1,0 +1,460 @@
+Scheelite-NCE integration notes
+===============================
+
+``nce_top`` is a hard block of 280.80 um by 231.66 um that sits beside one
+DDR5 channel controller, so a chip places it twelve times. It takes the
+controller's write data on a 512-bit AXI4-Stream and returns headers and
+packets on a 256-bit one, both on the south edge, and it is configured over a
+serial ring on the west edge. Inside are four copies of the hardened slice
+``nce_slice`` either side of a 60 um spine. The hand-off holds GDS, the LEF
+abstract, Liberty views at the slow, typical and fast corners, the netlist,
+SPEF and the SDC of both modes, for the top and for the slice, and the IR
+report described below.
+
+The block is not signed off. The slice passes sign-off (run r18, on the same
+database as r15). The top's sign-off run ends open (run r19) on three checks:
+slack, clock-pin slew and electrical. They are listed with their figures
+under Open items, and the figures in this document are those of the present
+databases, each with the run that gave it.
+
+Outline and floorplan
+---------------------
+
+The die is 280.80 um wide and 231.66 um high, with the core 1.08 um inside it
+on every side. Signals route on M2 to M7. M8 and M9 carry only the power
+mesh, which covers the whole outline, so chip wires must go around the block
+and never over it. The specification (Floorplan) derives these sizes.
+
+The slices are placed so that every slice's pins face the spine. Positions
+are the lower-left corners of the placed outlines (run r16 database).
+
+==========  =============  ===========  =================  ==========================
+instance    corner         orientation  lower left (um)    outline (um)
+==========  =============  ===========  =================  ==========================
+u_slice0    south-west     R0           5.00, 9.98         103.14 x 103.14
+u_slice2    north-west     MX           5.00, 123.25       103.14 x 103.14
+u_slice1    south-east     MY           172.14, 9.98       103.14 x 103.14
+u_slice3    north-east     R180         172.14, 123.25     103.14 x 103.14
+==========  =============  ===========  =================  ==========================
+
+In the R0 master all slice pins are on the east edge on M4 and M6, with
+``core_clk`` at the middle of that edge. The eight input-buffer register
+files (``fakeregfile_128x64``) stand in the spine in two columns of four,
+from y = 47.95 um to 188.35 um, the west column at x = 115.14 um (MY) and the
+east column at x = 156.78 um (R0).
+
+Pins
+----
+
+Every signal pin is on the south or the west edge. The table gives each
+group's place along its edge, in um from the south-west corner, as read from
+the routed top database (run r16). The LEF abstract holds every pin shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 16 28
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``core_clk``
+     - 1
+     - south
+     - M5
+     - x = 2.51
+   * - ``scan_in[39:0]``
+     - 40
+     - south
+     - M5 (6), M7 (34)
+     - x = 95.70 to 100.09
+   * - ``scan_en``, ``core_rst_n``
+     - 2
+     - south
+     - M5
+     - x = 99.42, 99.52
+   * - ``test_mode``
+     - 1
+     - south
+     - M7
+     - x = 95.82
+   * - ``s_axis_tdata[511:0]``
+     - 512
+     - south
+     - M5 (354), M7 (158)
+     - x = 119.39 to 153.30
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[1:0]``,
+       ``s_axis_tready``
+     - 5
+     - south
+     - M7
+     - x = 132.69 to 139.86
+   * - ``m_axis_tdata[255:0]``
+     - 256
+     - south
+     - M5 (231), M7 (25)
+     - x = 153.37 to 180.06
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``,
+       ``m_axis_tdest``
+     - 4
+     - south
+     - M5
+     - x = 158.27 to 169.79
+   * - ``scan_out[39:0]``
+     - 40
+     - south
+     - M5
+     - x = 180.16 to 199.36
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,
+       ``ring_shift``, ``ring_update``, ``ring_capture``
+     - 7
+     - west
+     - M6
+     - y = 122.25 to 123.02
+   * - ``VDD``, ``VSS``
+     - mesh
+     - -
+     - M9, M8
+     - see Power grid and bumps
+
+The stream pins lie under the spine, ``s_axis`` west of ``m_axis``, so the
+controller's write path should arrive from the south. The ring pins face the
+gap between ``u_slice0`` and ``u_slice2``. The ports and their timing are
+specified in the interface document.
+
+Power grid and bumps
+--------------------
+
+The top's grid has M1 and M2 rails and M5 and M6 straps in the spine, M7
+straps over the whole die that land on the slices' M6 supply pins, and M8
+and M9 meshes. Each slice has 19 VDD and 19 VSS straps on M6 as its supply
+pins. The chip connects only to M9.
+
+=====  ==========  ==========  ==========  ==================  ==================
+layer  direction   width (um)  pitch (um)  VDD at (um)         VSS at (um)
+=====  ==========  ==========  ==========  ==================  ==================
+M7     vertical    0.544       10.8        x = 2.98 + 10.8k    x = 2.08 + 10.8k
+M8     horizontal  1.6         10.0        y = 6.08 + 10k      y = 1.08 + 10k
+M9     vertical    1.6         10.0        x = 6.08 + 10k      x = 1.08 + 10k
+=====  ==========  ==========  ==========  ==================  ==================
+
+Each rail has a bump every 50 um in x and y over the whole outline, with
+16 um pads that land on the M9 straps of their own rail. The drop analysis
+feeds each rail at up to three points 6 um apart on the strap under every
+pad. ``flow/bump_sources.py`` derives these points from the top's floorplan
+and writes them to the top's sign-off configuration. The pattern that fed
+the drop figures of run r19 is:
+
+=====  =====  =================================  ======================  ============
+rail   bumps  centres (um)                       M9 strap under the pad  feed points
+=====  =====  =================================  ======================  ============
+VDD    30     (25 + 50i, 25 + 50j), i = 0 to 5,  x = 26.08 + 50i         84
+              j = 0 to 4
+VSS    20     (50 + 50i, 50 + 50j), i = 0 to 4,  x = 51.08 + 50i         60
+              j = 0 to 3
+=====  =====  =================================  ======================  ============
+
+The hand-off's IR report lists the pattern that fed its own figures, so a
+later bump arrangement shows there first. A copy must be placed with its
+origin on the chip's bump grid and in the orientation that the analysis
+assumed (R0). A copy placed in another orientation or at another offset from
+the grid needs new feed points and a new drop analysis.
+
+Clocks
+------
+
+``core_clk`` enters at the south-west corner, 2.51 um from the west edge, on
+M5, and should come straight from the controller's clock spine. The top's
+trunk runs along the south margin to the foot of the spine, up the spine,
+and out to the four slice clock pins. ``ring_clk`` (125 MHz, asynchronous to
+``core_clk``) enters on the west edge with the other ring pins and has its
+own small tree.
+
+The insertion delay is given two ways. Signoff's clock check gives the mean
+arrival at the top's port registers, which is the reference of every port
+budget, at each corner. The project's flat timing gives the spread over every
+sink of both levels, at SS only.
+
+=========================================  =============  ========  ========  ======
+figure                                     SS             TT        FF        run
+=========================================  =============  ========  ========  ======
+``core_clk``, mean at the port registers   444.8 ps       342.1 ps  284.1 ps  r19
+``ring_clk``, mean at the port registers   188.4 ps       140.1 ps  114.5 ps  r19
+``core_clk``, skew among port registers    35.1 ps        32.5 ps   32.5 ps   r19
+``core_clk``, flat, every sink             444 to 523 ps  not run   not run   r17
+``core_clk``, flat skew                    79 ps          not run   not run   r17
+``ring_clk``, flat, every sink             168 to 211 ps  not run   not run   r17
+=========================================  =============  ========  ========  ======
+
+The limits are 600 ps of insertion and 100 ps of skew at SS, flat over both
+levels. Inside a slice the sinks are 243 to 279 ps from its clock pin at SS
+(run r13).
+
+The port budgets count from the mean arrival at the port registers, so the
+integrator balances the controller's clock spine to deliver the clock to the
+controller's stream registers at that same time (444.8 ps after the clock
+reaches ``core_clk`` at SS). The insertion delay then takes nothing from the
+budgets. The top's Liberty views keep the SDC's driving cell on
+``core_clk``, which stands for the chip's clock driver, so the chip's timing
+should not add another driver in front of the pin (run r17).
+
+Port budgets
+------------
+
+Budgets are outside delays, in ps, from the mean arrival of the port's clock
+at the port registers. The SDC assumes a ``BUFx4_ASAP7_75t_R`` driving every
+input and 10 fF on every output. Hold is checked with an outside delay of 0.
+
+===================================================  ========  =========  ===============  =============
+ports                                                clock     input      output           mode
+===================================================  ========  =========  ===============  =============
+``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``   core_clk  410        -                functional
+``s_axis_tready``                                    core_clk  -          365              functional
+``m_axis_tdata``, ``tvalid``, ``tlast``, ``tdest``   core_clk  -          365              functional
+``m_axis_tready``                                    core_clk  410        -                functional
+``ring_in``, ``ring_shift``, ``ring_update``,        ring_clk  4,000      4,000            functional
+``ring_capture``, ``ring_out``
+``scan_in``, ``scan_out`` except chain 7             core_clk  100        100              functional
+``scan_in[7]``, ``scan_out[7]``                      ring_clk  4,000      4,000            functional
+``core_rst_n``, ``ring_rst_n``                       -         909 max    -                functional
+``scan_en``, ``test_mode``                           -         held 0     -                functional
+``core_rst_n``, ``ring_rst_n``                       -         held 1     -                shift, 100 MHz
+``scan_en``, ``test_mode``                           core_clk  4,000,     -                shift, 100 MHz
+                                                               held 1
+every other port                                     own       4,000      4,000            shift, 100 MHz
+===================================================  ========  =========  ===============  =============
+
+The resets assert asynchronously, and their release is bounded to one core
+period from the pin with no hold check, because a two-stage synchronizer
+takes it. The scan ports keep 100 ps in functional mode only so that they
+stay constrained, since the scan multiplexers are held off and the tester
+strobes ``scan_out`` in shift.
+
+In the present database ``s_axis_tvalid`` misses its budget: setup at SS is
+-23.5 ps from the port to the enable of the ingress clock gate (run r19). The
+worst output path meets its budget by +56.9 ps at SS (r19).
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each asserts asynchronously
+and is released through a two-stage synchronizer on its own clock, so a
+domain leaves reset on the third rising edge of its clock after its reset
+pin rises, and acts on its inputs from the fourth. While a domain is in
+reset its ports take no transfer: ``s_axis_tready`` and ``m_axis_tvalid``
+are held low by the asynchronous reset itself, and the ring ignores
+``ring_shift``, ``ring_update`` and ``ring_capture``. A domain's clock must
+run for its release to take effect.
+
+A core reset alone clears every core flop and drops the blocks in flight,
+with their headers and packets not yet sent. The settings stay in the ring.
+After the release the core asks the ring for its settings and holds
+``s_axis_tready`` low until it has them. Block numbers restart at the ring's
+``first_block``, and the first header carries the restart bit. The receiver
+must then discard every header whose packet has not started and any packet
+without its ``tlast`` (specification, Output order). If the controller goes
+on with a block that the reset cut, the ingress takes the rest of it as a
+block with an early ``tlast`` and sets the framing error, and framing is in
+step again from the next block.
+
+A ring reset alone sets the ring's settings and shift register to their
+defaults, clears its status copy, and drops a pending request to the core.
+The core keeps the settings that it holds until the next update. A load that
+the core has already seen requested may still complete with the old value,
+because the transfer register has no reset.
+
+When both resets are asserted together, the safe release is the one in the
+ring bring-up below: the ring first, then the core after the settings are
+written. If both are released together, the core loads the ring's reset
+values (``enable`` = 1), so it accepts input with default settings until the
+first update.
+
+Ring bring-up
+-------------
+
+The ring is a 96-bit shift register on ``ring_clk``. Its fields are in the
+register map document. A chip that starts every channel the same way
+follows these steps, which the testbench uses before each run:
+
+1. Hold ``core_rst_n`` low, with ``core_clk`` and ``ring_clk`` running.
+2. Release ``ring_rst_n``. The ring acts on its controls from the fourth
+   rising edge of ``ring_clk`` after the release.
+3. Shift the 96 settings bits in with ``ring_shift`` high, the bit for
+   offset 0 first and the bit for offset 95 last.
+4. Raise ``ring_update`` for one ring cycle.
+5. Release ``core_rst_n``. The core leaves reset, asks for the settings, and
+   raises ``s_axis_tready`` once it has loaded them and ``enable`` is 1. The
+   testbench fails the run if that takes longer than 40 ring periods plus 16
+   core cycles.
+6. To confirm, raise ``ring_capture`` for one ring cycle and shift 96 bits
+   out. ``core_ready`` (offset 47) is 1 and ``loads`` (offset 48) counts the
+   loads since the core reset.
+
+Settings can be changed at any time by steps 3 and 4, and they apply to
+every block dealt after the core loads them. A status read shifts the
+register, so a complete settings word must be shifted in again before the
+next update. The status is at most about 10 ring cycles old when it is
+captured.
+
+Test
+----
+
+Every core flop except the synchronizers is a scan flop. The top has 40
+chains: 8 of its own, chain 7 on ``ring_clk``, and 8 for each slice.
+
+==============================================  ========  ============  =========================
+chains                                          clock     flops         output
+==============================================  ========  ============  =========================
+0, 1, 2, 4, 5 (top)                             core_clk  599 each      inverted
+3, 6 (top)                                      core_clk  600 each      true
+7 (top)                                         ring_clk  317           inverted
+``8 + 8s`` to ``15 + 8s`` (``u_slice`` ``s``)   core_clk  506 or 507    ``11 + 8s`` and ``15 + 8s``
+                                                                        inverted (507 flops),
+                                                                        the rest true (506)
+==============================================  ========  ============  =========================
+
+An inverted chain returns its pattern at ``scan_out`` complemented. The
+lengths and polarities are those of the scan shift simulation on the final
+netlists (run r17). The longest chain takes 600 shift cycles, 6.0 us at
+100 MHz.
+
+Test protocol:
+
+- ``test_mode`` is high for the whole test. It enables every clock gate and
+  bypasses the reset synchronizers.
+- ``scan_en`` is high during shift. Shift runs at 100 MHz on both
+  ``core_clk`` and ``ring_clk``, and chain 7 shifts on ``ring_clk``.
+- The tester holds ``core_rst_n`` and ``ring_rst_n`` deasserted (high)
+  throughout scan shift. A reset may be asserted only with the shift clock
+  stopped.
+- In functional operation ``scan_en`` and ``test_mode`` are 0.
+
+Only the functional and shift modes are constrained and signed off. A capture
+cycle with ``test_mode`` high has no timing mode of its own.
+
+Power
+-----
+
+Power is taken at SS (0.63 V, 100 C) from the final netlists of both levels,
+with extracted parasitics and the testbench's activity (the project's
+power-ratio script, run r17). Full load is random FP32 at the full input
+rate. The register-file figures come from the register files' Liberty and
+are estimates.
+
+==============  ================  =================  ================  ================
+run             top's own cells   four slices'       register files    all
+                                  cells              (estimate)
+==============  ================  =================  ================  ================
+idle            1.19 mW           0.76 mW            4.12 mW           6.07 mW
+quarter load    4.28 mW           14.82 mW           31.52 mW          50.61 mW
+full load       10.81 mW          45.02 mW           95.95 mW          151.77 mW
+==============  ================  =================  ================  ================
+
+Standard-cell power at idle is 3.5% of full load and at quarter load 34.2%,
+and for the top's own cells 11.0% and 39.6% (limits 15% and 40%). Signoff's
+own power check, which averages the whole workload run from bring-up to the
+last status read (3,225 ns), gives 85.5 mW for
+the block, 15.23 mW of it for each slice (runs r19 and r18). For comparison,
+the specification's register-file figures (1.4 mW per 128x64 file and
+0.9 mW per 64x64 file at full access) add up to 36.8 mW for the block's 32
+files.
+
+IR drop
+-------
+
+The specification allows 3% static drop per rail at 1.25 times full-load
+power, split as 0.5% for the slice and 1.9% for the top at full-load power.
+The slice is analysed from its own M6 pins, and the top from the bumps down
+to the slices' pins, so the two add. The figures are signoff's (runs r18 and
+r19), as the hand-off's IR report (written by ``flow/handoff/ir_report.py``)
+lists them with the bump pattern and the drop maps.
+
+====  ================  ================  =======  ===========  =====
+rail  slice             top               sum      1.25 x sum   limit
+====  ================  ================  =======  ===========  =====
+VDD   0.210% (1.33 mV)  1.399% (8.81 mV)  1.609%   2.011%       3%
+VSS   0.145% (0.92 mV)  1.875% (11.8 mV)  2.021%   2.526%       3%
+====  ================  ================  =======  ===========  =====
+
+The top's worst nodes are at ``u_slice1``, near (223.7, 60.4) um. The sum
+takes both levels' worst nodes together, which is an upper bound.
+
+Note that these drops are at signoff's power of the whole workload run, not
+at full-load power. The power check averages the run from reset to the end
+(3,225 ns), while the input runs at full rate only from 921 to 1,636 ns of
+it, and the configurations set no narrower window. Full-load power is higher
+(see Power), so the drops at full load are higher than the table shows, and
+they have not been measured. The register files' power in the analysis is
+what their Liberty and the configurations' per-file figures give, so every
+drop figure is an estimate.
+
+Open items and what was not checked
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 60 12
+
+   * - item
+     - state
+     - run
+   * - top sign-off
+     - open: slack, clocks and electrical fail
+     - r19
+   * - setup, functional, SS
+     - -23.5 ps, worst at the ingress clock gate's enable from ``s_axis_tvalid``; 14
+       endpoints miss, among them paths from the settings registers to the rate loop
+     - r19
+   * - hold, FF
+     - -16.5 ps from the dealer's crossbar registers to rate-loop scan inputs (10 endpoints)
+     - r19
+   * - reset removal, shift
+     - -98.8 ps at SS from ``core_rst_n`` to the first synchronizer stage, which test mode bypasses
+     - r19
+   * - clock-pin slew, TT
+     - 97.0 ps against 60 ps at 41 of 4,526 pins
+     - r19
+   * - slew on ``test_mode``
+     - 2.62 ns against 0.32 ns on the net to the clock gates' test enables, which has no buffer
+     - r19
+   * - flat timing
+     - fails on the same paths as the top's slack
+     - r17
+   * - flat insertion at TT and FF
+     - not run, because the flat script reports insertion at SS only
+     - -
+   * - IR drop at full-load power
+     - not run, because signoff's power window is the whole workload run
+     - r19
+   * - current density on the grid
+     - not judged by signoff and not checked
+     - -
+   * - dynamic drop
+     - not analysed
+     - -
+   * - capture with ``test_mode`` high
+     - no timing mode of its own
+     - -
+   * - DRC
+     - the deck ran on 140 of the top's 696 windows and on 36 of the slice's 121, and
+       markers in rules that stock ASAP7 blocks also break are not judged
+     - r19, r18
+   * - register-file layout
+     - the register files are black boxes with no layout, so the GDS holds their
+       LEF outline only and the deck and the connectivity trace see only their pins
+     - r19, r18
+   * - LVS
+     - no device-level comparison, because ASAP7 has no LVS deck; signoff traces the
+       GDS's metal and vias to the cells' pins and finds no open or short
+     - r19, r18
+   * - antenna
+     - not checked, because ASAP7 has no antenna rules
+     - r19
+
+Some figures rest on estimates. The register files have a typical-only timing
+model and an abstract, so every path that touches them is an estimate. The
+SDC gives them twice the usual derate (10%). Their power, and with it the
+block's power and every IR figure above, is an estimate too. The activity
+for power comes from simulation without cell delays, so glitch power is left
+out.
