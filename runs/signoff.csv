@@ -13,7 +13,7 @@ nce_slice,excepted_endpoints,0
 nce_slice,exceptions,4
 nce_slice,hold_slack_ns,0.003989
 nce_slice,period_ns,0.909
-nce_slice,power_mw,15.2314
+nce_slice,power_mw,31.916
 nce_slice,setup_slack_ns,0.00995
 nce_slice,synth_cells,27866
 nce_slice,timed_endpoints,17914

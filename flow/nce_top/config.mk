@@ -114,7 +114,15 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/clock_layers.tcl
 export OR_SEED = 7
+
+# Hold of the last register inputs after global route, by buffers at the pin,
+# with more margin than repair since extraction reads worse than the estimate
+export POST_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/hold_fix.tcl
+export NCE_HOLD_PIN_MARGIN_PS = 25
+export NCE_HOLD_STEP_PS = 10
+export NCE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl
