@@ -30,10 +30,12 @@ r16    nce_top     GDS                          -28.8      -0.13       -        
 r17    nce_top     signoff run, open            -23.5      -0.12       -16.5     0         0    -
 r18    both        gate-level runs, slice PASS  -          -           -         -         -    -
 r19    nce_top     signoff OPEN                 -23.5      -0.12       -16.5     0         0    -
+r20    nce_top     detailed route, superseded   +1.0 (GR)  0 (GR)      -33.7 GR  0         0    -
+r21    nce_slice   signoff PASS at full load    +9.95      0           +4.0      0         0    4,153
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
-tree only with ideal clocks.
+tree only with ideal clocks. GR marks the flow's global-route estimate.
 
 Records
 -------
@@ -55,3 +57,5 @@ Records
    r15_slice_signoff
    r17_top_signoff
    r18_assertions_wait_for_reset
+   r20_top_closure_trials
+   r21_slice_full_load
