@@ -11,6 +11,7 @@
 set step_ps $::env(NCE_HOLD_STEP_PS)
 set margin_ps $::env(NCE_HOLD_PIN_MARGIN_PS)
 set buffer_cell $::env(NCE_HOLD_BUFFER)
+source [file join [file dirname [info script]] hold_buffers.tcl]
 
 global_route -start_incremental
 set added 0
@@ -32,21 +33,8 @@ for {set round 0} {$round < 3} {incr round} {
     lappend short [list $pin $count]
   }
   if {![llength $short]} break
-  foreach entry $short {
-    lassign $entry pin count
-    set name [string map {/ _ [ _ ] _ . _ $ _} [get_full_name $pin]]
-    for {set index 0} {$index < $count} {incr index} {
-      set net [get_nets -of_objects $pin]
-      set location [sta::sta_to_db_pin $pin]
-      lassign [$location getAvgXY] found x y
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $pin \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name hold_pin_$name -net_name hold_pin_${name}_net
-      incr added
-    }
-    incr pins_fixed
-  }
+  incr added [nce_buffer_pins $short $buffer_cell hold_pin_]
+  incr pins_fixed [llength $short]
   puts "Hold at the pin, round $round: [llength $short] inputs under $margin_ps ps, $added buffers in all"
 }
 detailed_placement

@@ -1,0 +1,146 @@
+# Hold ECO on the routed top, on extracted parasitics at each corner
+#
+# The flow repairs hold on global-route estimates, and extraction reads some
+# register inputs worse than that. This stage runs at the start of the final
+# report, on the routed and filled database: it extracts the design, reads
+# the parasitics for both corners, and puts a chain of NCE_HOLD_BUFFER in
+# front of every data input (of a register, register file, clock gate or
+# slice) whose hold slack is under
+# NCE_ECO_HOLD_MARGIN_PS, one buffer per NCE_HOLD_STEP_PS that it lacks, as
+# far as its setup slack allows three steps for each buffer (a buffer is
+# about three times slower at SS than at FF). Only the new buffers are
+# placed, every other cell is locked, and detailed route runs again on
+# every net from the global route's guides. A design with no input under the
+# margin passes through unchanged. Setup at SS and hold at FF are reported
+# on a fresh extraction afterwards.
+
+foreach var {RCX_RULES NCE_ECO_HOLD_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
+  if {![info exists ::env($var)] || $::env($var) eq ""} {
+    error "hold_eco: $var is not set"
+  }
+}
+
+source [file join [file dirname [info script]] hold_buffers.tcl]
+set eco_block [ord::get_db_block]
+set eco_margin $::env(NCE_ECO_HOLD_MARGIN_PS)
+set eco_step $::env(NCE_HOLD_STEP_PS)
+set eco_buffer $::env(NCE_HOLD_BUFFER)
+set_propagated_clock [all_clocks]
+
+proc eco_extract {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Worst over the corners: setup is the slow corner's, hold the fast one's
+proc eco_report {label} {
+  puts "Hold ECO $label:"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract 6_eco_before
+eco_report before
+
+# Inputs under the margin, read before any edit
+set eco_short {}
+set eco_skipped 0
+# Path ends die at the next timing update, so they are read out first
+set eco_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $eco_margin \
+  -group_path_count 5000 -endpoint_path_count 1] {
+  lappend eco_ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+foreach end $eco_ends {
+  lassign $end pin slack
+  # A hold endpoint is a data input of a register, register file, clock gate
+  # or slice; only output ports are left, since their delay is the budget's
+  if {[$pin is_top_level_port]} {
+    puts "Hold ECO: port [get_full_name $pin] at [format %.2f $slack] ps is left"
+    incr eco_skipped
+    continue
+  }
+  set need [expr {int(ceil(($eco_margin - $slack) / double($eco_step)))}]
+  set room [expr {int(floor([get_property $pin slack_max] / (3.0 * $eco_step)))}]
+  set count [expr {min($need, $room)}]
+  if {$count < $need} {
+    puts "Hold ECO: [get_full_name $pin] at [format %.2f $slack] ps needs $need buffers,\
+      setup slack [format %.2f [get_property $pin slack_max]] ps allows $room"
+  }
+  if {$count < 1} {
+    incr eco_skipped
+    continue
+  }
+  lappend eco_short [list $pin $count]
+}
+puts "Hold ECO: [llength $eco_short] inputs to buffer, $eco_skipped left as they are"
+
+if {[llength $eco_short]} {
+  # Filler masters, to place the fill again afterwards
+  set fill_masters {}
+  foreach inst [$eco_block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      dict set fill_masters [[$inst getMaster] getName] 1
+    }
+  }
+  if {![dict size $fill_masters]} { error "hold_eco: no filler cells found" }
+  set before {}
+  foreach inst [$eco_block getInsts] { dict set before [$inst getName] 1 }
+
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  set added [nce_buffer_pins $eco_short $eco_buffer hold_eco_]
+
+  # Only the new buffers may move
+  set locked {}
+  foreach inst [$eco_block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set touched 0
+  foreach inst [$eco_block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { incr touched }
+      }
+    }
+  }
+  puts "Hold ECO: $added buffers at [llength $eco_short] inputs, $touched pins on their nets"
+  global_route -end_incremental
+  # Detailed route keeps the guides and routes every net again. With only
+  # the new buffers' nets stripped (the first trial on the routed slice), its
+  # first pass laid new wires over the old ones and stood at 697,593
+  # violations at 90%.
+  set stripped 0
+  foreach net [$eco_block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+  puts "Hold ECO: wires of $stripped nets removed, guides kept"
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$route_args
+  if {![design_is_routed]} {
+    error "hold_eco: unrouted nets after the ECO's detailed route"
+  }
+  filler_placement [dict keys $fill_masters]
+  global_connect
+  check_placement
+
+  eco_extract 6_eco_after
+  eco_report after
+}
