@@ -15,7 +15,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offs
 # M8 and M9 just under the deck's widest strap (2 um) at its wide-metal
 # spacing, a third of each layer for each rail. At 1.6 um every 10 um the top
 # dropped 2.3% at full load against its 1.9% share.
-add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 0
+# The M8 straps stand clear of both edges: the first starts 2.63 um above
+# the south edge and the last ends 2.13 um below the north edge. At offset 0
+# the first lay on the south edge, the M7 straps came down to 0.13 um to
+# meet it, over the south edge's M7 pins (y 0 to 0.069), and detailed route
+# stayed at 47 to 155 violations from pass 9 to pass 33, all at those pins
+# (run r23). An offset of 1.5 um moved the same fault to the north edge.
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
