@@ -125,8 +125,10 @@ export NCE_HOLD_STEP_PS = 10
 export NCE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # Hold ECO on the routed database, on extracted parasitics, ahead of the
-# final report (hold_eco.tcl); its buffers and steps are those of hold_fix.tcl
-export NCE_ECO_HOLD_MARGIN_PS = 8
+# final report (hold_eco.tcl); its buffers and steps are those of hold_fix.tcl.
+# The flow's extraction read hold within 0.2 ps of sign-off's (r20), so a
+# small margin serves; any input under it costs a full detailed route.
+export NCE_ECO_HOLD_MARGIN_PS = 3
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl
