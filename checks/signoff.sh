@@ -13,9 +13,11 @@ top=build/nce_top/results/asap7/nce_top/base
 
 # Builds
 step slice_gds make slice-final NUM_CORES=8
-step slice_views make slice-abstract
+# A level's views are written only from its routed database; the abstract's
+# rule would otherwise start a failed route again (r23)
+step slice_views bash -c "test -s $slice/6_final.odb && make slice-abstract"
 step top_gds make top-final NUM_CORES=8
-step top_views make top-abstract
+step top_views bash -c "test -s $top/6_final.odb && make top-abstract"
 step slice_picture make slice-routed-picture
 step top_picture make top-routed-picture
 
