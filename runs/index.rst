@@ -32,6 +32,9 @@ r18    both        gate-level runs, slice PASS  -          -           -        
 r19    nce_top     signoff OPEN                 -23.5      -0.12       -16.5     0         0    -
 r20    nce_top     detailed route, superseded   +1.0 (GR)  0 (GR)      -33.7 GR  0         0    -
 r21    nce_slice   signoff PASS at full load    +9.95      0           +4.0      0         0    4,153
+r22    nce_top     detailed route, lost         +7.1 (GR)  -           -9.6 GR   0         -    -
+r23    nce_slice   release run: signoff PASS    +19.29     0           +5.33     0         0    4,159
+r23    nce_top     detailed route, stopped      -          -           +14.5 GR  0         59   -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -59,3 +62,5 @@ Records
    r18_assertions_wait_for_reset
    r20_top_closure_trials
    r21_slice_full_load
+   r22_top_interrupted
+   r23_release_run
