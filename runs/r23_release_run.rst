@@ -1,5 +1,5 @@
 r23: the release run from a clean checkout; the slice signs off, the top's detailed route does not converge
-=========================================================================================================
+===========================================================================================================
 
 **r23** is ``make signoff`` on a fresh clone of commit 1843a14 with an empty
 build folder, the first release-style run. Its steps and their ends, from
