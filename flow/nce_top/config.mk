@@ -129,6 +129,9 @@ export NCE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # The flow's extraction read hold within 0.2 ps of sign-off's (r20), so a
 # small margin serves; any input under it costs a full detailed route.
 export NCE_ECO_HOLD_MARGIN_PS = 3
+# Setup by LVT twins of the RVT cells on failing paths, after the hold ECO
+# (setup_swap.tcl), with the same small margin
+export NCE_ECO_SETUP_MARGIN_PS = 3
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl
