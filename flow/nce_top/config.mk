@@ -124,14 +124,15 @@ export NCE_HOLD_PIN_MARGIN_PS = 25
 export NCE_HOLD_STEP_PS = 10
 export NCE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
-# Hold ECO on the routed database, on extracted parasitics, ahead of the
-# final report (hold_eco.tcl); its buffers and steps are those of hold_fix.tcl.
+# Route ECOs after the fill step (route_eco.tcl): hold on extracted
+# parasitics (hold_eco.tcl), whose buffers and steps are those of hold_fix.tcl.
 # The flow's extraction read hold within 0.2 ps of sign-off's (r20), so a
 # small margin serves; any input under it costs a full detailed route.
 export NCE_ECO_HOLD_MARGIN_PS = 3
-# Setup by LVT twins of the RVT cells on failing paths, after the hold ECO
-# (setup_swap.tcl), with the same small margin
+# Setup by threshold-flavour swaps, after the hold ECO (setup_swap.tcl),
+# with the same small margin; the final report applies them
 export NCE_ECO_SETUP_MARGIN_PS = 3
+export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl

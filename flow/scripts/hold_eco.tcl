@@ -1,8 +1,8 @@
 # Hold ECO on the routed top, on extracted parasitics at each corner
 #
 # The flow repairs hold on global-route estimates, and extraction reads some
-# register inputs worse than that. This stage runs at the start of the final
-# report, on the routed and filled database: it extracts the design, reads
+# register inputs worse than that. This session runs after the fill step
+# (route_eco.tcl), on the routed and filled database: it extracts the design, reads
 # the parasitics for both corners, and puts a chain of NCE_HOLD_BUFFER in
 # front of every data input (of a register, register file, clock gate or
 # slice) whose hold slack is under
@@ -22,6 +22,8 @@ foreach var {RCX_RULES NCE_ECO_HOLD_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
 }
 
 source [file join [file dirname [info script]] hold_buffers.tcl]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 5_route.sdc
 set eco_block [ord::get_db_block]
 set eco_margin $::env(NCE_ECO_HOLD_MARGIN_PS)
 set eco_step $::env(NCE_HOLD_STEP_PS)
@@ -140,7 +142,5 @@ if {[llength $eco_short]} {
   filler_placement [dict keys $fill_masters]
   global_connect
   check_placement
-
-  eco_extract 6_eco_after
-  eco_report after
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

@@ -1,28 +1,49 @@
-# Setup ECO on the routed top: faster threshold flavour on the failing paths
+# Setup ECO on the routed top: threshold-flavour swaps, decided on extracted
+# parasitics and applied in the final report
 #
-# Runs in the final report after the hold ECO, on the same extracted
-# parasitics. Every RVT cell on a path whose setup slack is under
-# NCE_ECO_SETUP_MARGIN_PS is swapped for its LVT twin, which has the same
-# footprint and pins, so that nothing moves and no wire changes. Registers
-# and the clock tree keep their cells, so that hold and the tree's balance
-# stay as they are. Up to three rounds; setup and hold are reported after
-# each.
+# This session runs after the hold ECO (route_eco.tcl). It loads the routed
+# and filled database, extracts it, and decides the swaps; it writes only
+# the list 6_1_swaps.tcl, which the final report sources before it writes
+# the database (extraction drops the router's patches from the database in
+# memory, so this session never writes it). A swap keeps the footprint and
+# the pins, so nothing moves and no wire changes.
 #
-# A clock-gating check still under the margin, at a gate's enable, has the gate's
-# own clock delayed instead: the balancing buffers that feed only that gate
-# (a chain of single-fanout buffers ahead of its clock pin) take their RVT
-# twin, which delays the gate and its registers by the difference. Run r24
-# ended detailed route at -5.52 ps from s_axis_tvalid to the enable of one
-# ingress beat gate, whose data path was LVT already.
+# Every RVT cell on a path whose setup slack is under NCE_ECO_SETUP_MARGIN_PS
+# takes its LVT twin; registers and the clock tree keep their cells. Up to
+# three rounds. A clock-gating check still under the margin, at a gate's
+# enable, has the gate's own clock delayed instead: the balancing buffers
+# that feed only that gate (single-fanout buffers ahead of its clock pin)
+# take their RVT twin one at a time, from the gate outward, until the check
+# meets the margin. The gate's registers move with it, so as few as serve
+# are swapped. Run r24 ended detailed route at -5.52 ps from s_axis_tvalid
+# to the enable of one ingress beat gate, whose data path was LVT already.
 
-foreach var {NCE_ECO_SETUP_MARGIN_PS} {
+foreach var {NCE_ECO_SETUP_MARGIN_PS RCX_RULES} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "setup_swap: $var is not set"
   }
 }
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 5_route.sdc
+source [file join [file dirname [info script]] top_layer_rc.tcl]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_swaps.spef
+read_spef $::env(RESULTS_DIR)/6_1_swaps.spef
+
 set swap_margin $::env(NCE_ECO_SETUP_MARGIN_PS)
 set swap_db [ord::get_db]
-set swap_total 0
+set swaps {}
+puts "Setup swap before:"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
+proc swap_cell {inst cell} {
+  upvar swaps swaps
+  replace_cell [$inst getName] $cell
+  lappend swaps [list [$inst getName] $cell]
+}
 
 for {set round 0} {$round < 3} {incr round} {
   # Cells of the failing paths, read out before any edit
@@ -44,20 +65,16 @@ for {set round 0} {$round < 3} {incr round} {
     set cell [$master getName]
     if {[$master isSequential] || [string match clk* $name]} continue
     if {![string match *_ASAP7_75t_R $cell]} continue
-    set twin [$swap_db findMaster [string range $cell 0 end-1]L]
-    if {$twin eq "NULL"} continue
-    replace_cell $name [$twin getName]
+    set twin [string range $cell 0 end-1]L
+    if {[$swap_db findMaster $twin] eq "NULL"} continue
+    swap_cell $inst $twin
     incr swapped
   }
-  incr swap_total $swapped
   puts "Setup swap, round $round: $ends endpoints under $swap_margin ps, $swapped cells to LVT"
-  report_worst_slack -max -digits 2
-  report_worst_slack -min -digits 2
   if {!$swapped} break
 }
-puts "Setup swap: $swap_total cells to LVT in all"
 
-# Gates' own clock buffers, for the clock-gating checks that still fail
+# Gates' own clock buffers, for the clock-gating checks still under the margin
 set gates {}
 foreach path [find_timing_paths -path_delay max -slack_max $swap_margin \
   -group_path_count 2000 -endpoint_path_count 1] {
@@ -65,10 +82,10 @@ foreach path [find_timing_paths -path_delay max -slack_max $swap_margin \
   if {[$pin is_top_level_port]} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {[[$iterm getMTerm] getName] ne "ENA"} continue
-  dict set gates [[$iterm getInst] getName] [$iterm getInst]
+  dict set gates [[$iterm getInst] getName] [list [$iterm getInst] $pin]
 }
-set slowed 0
-dict for {name gate} $gates {
+dict for {name entry} $gates {
+  lassign $entry gate enable
   set chain {}
   set iterm [$gate findITerm CLK]
   while 1 {
@@ -80,19 +97,31 @@ dict for {name gate} $gates {
     }
     if {$driver eq "NULL"} break
     set buffer [$driver getInst]
-    set cell [[$buffer getMaster] getName]
-    if {![string match BUF*_ASAP7_75t_L $cell]} break
+    if {![string match BUF*_ASAP7_75t_L [[$buffer getMaster] getName]]} break
     lappend chain $buffer
     set iterm [$buffer findITerm A]
   }
+  set slowed 0
   foreach buffer $chain {
+    set slack [get_property $enable slack_max]
+    if {$slack >= $swap_margin} break
     set cell [[$buffer getMaster] getName]
-    replace_cell [$buffer getName] [string range $cell 0 end-1]R
+    swap_cell $buffer [string range $cell 0 end-1]R
     incr slowed
   }
-  puts "Gate clock: $name, [llength $chain] own clock buffers to RVT"
+  puts "Gate clock: $name, $slowed of [llength $chain] own clock buffers to RVT,\
+    enable slack [format %.2f [get_property $enable slack_max]] ps"
 }
-if {$slowed} {
-  report_worst_slack -max -digits 2
-  report_worst_slack -min -digits 2
+
+puts "Setup swap after, [llength $swaps] cells swapped:"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
+set out [open $::env(RESULTS_DIR)/6_1_swaps.tcl w]
+puts $out "# Written by flow/scripts/setup_swap.tcl: threshold-flavour swaps"
+puts $out "# decided on extracted parasitics, sourced by the final report"
+foreach swap $swaps {
+  lassign $swap name cell
+  puts $out [list replace_cell $name $cell]
 }
+close $out
