@@ -11,11 +11,13 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
-The block is not signed off. The slice passes sign-off (run r18, on the same
-database as r15). The top's sign-off run ends open (run r19) on three checks:
-slack, clock-pin slew and electrical. They are listed with their figures
-under Open items, and the figures in this document are those of the present
-databases, each with the run that gave it.
+The block is not signed off. The slice passes sign-off (run r23, the
+release run from a clean checkout). The top is routed clean to GDS (run r24,
+on r23's slice), and its sign-off run ends open on three checks: slew on
+data pins (electrical), one ingress leaf clock (clocks) and the static drop
+at full-load power (ir). They are listed with their figures under Open
+items, and the figures in this document are those of the present databases,
+each with the run that gave it.
 
 Outline and floorplan
 ---------------------
@@ -26,7 +28,8 @@ mesh, which covers the whole outline, so chip wires must go around the block
 and never over it. The specification (Floorplan) derives these sizes.
 
 The slices are placed so that every slice's pins face the spine. Positions
-are the lower-left corners of the placed outlines (run r16 database).
+are the lower-left corners of the placed outlines (run r16 database; the
+macro placement script places them the same way in every run since).
 
 ==========  =============  ===========  =================  ==========================
 instance    corner         orientation  lower left (um)    outline (um)
@@ -48,7 +51,7 @@ Pins
 
 Every signal pin is on the south or the west edge. The table gives each
 group's place along its edge, in um from the south-west corner, as read from
-the routed top database (run r16). The LEF abstract holds every pin shape.
+the routed top database (run r24). The LEF abstract holds every pin shape.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +76,7 @@ the routed top database (run r16). The LEF abstract holds every pin shape.
      - 2
      - south
      - M5
-     - x = 99.42, 99.52
+     - x = 99.42, 99.61
    * - ``test_mode``
      - 1
      - south
@@ -89,23 +92,23 @@ the routed top database (run r16). The LEF abstract holds every pin shape.
      - 5
      - south
      - M7
-     - x = 132.69 to 139.86
+     - x = 142.93 to 150.99
    * - ``m_axis_tdata[255:0]``
      - 256
      - south
-     - M5 (231), M7 (25)
+     - M5 (215), M7 (41)
      - x = 153.37 to 180.06
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``,
        ``m_axis_tdest``
      - 4
      - south
-     - M5
-     - x = 158.27 to 169.79
+     - M7
+     - x = 153.55 to 155.22
    * - ``scan_out[39:0]``
      - 40
      - south
      - M5
-     - x = 180.16 to 199.36
+     - x = 180.16 to 183.90
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,
        ``ring_shift``, ``ring_update``, ``ring_capture``
      - 7
@@ -135,25 +138,31 @@ pins. The chip connects only to M9.
 layer  direction   width (um)  pitch (um)  VDD at (um)         VSS at (um)
 =====  ==========  ==========  ==========  ==================  ==================
 M7     vertical    0.544       10.8        x = 2.98 + 10.8k    x = 2.08 + 10.8k
-M8     horizontal  1.6         10.0        y = 6.08 + 10k      y = 1.08 + 10k
-M9     vertical    1.6         10.0        x = 6.08 + 10k      x = 1.08 + 10k
+M8     horizontal  1.9         6.0         y = 5.63 + 6k       y = 2.63 + 6k
+M9     vertical    1.9         6.0         x = 3.13 + 6k       x = 0.13 + 6k
 =====  ==========  ==========  ==========  ==================  ==================
 
-Each rail has a bump every 50 um in x and y over the whole outline, with
-16 um pads that land on the M9 straps of their own rail. The drop analysis
-feeds each rail at up to three points 6 um apart on the strap under every
-pad. ``flow/bump_sources.py`` derives these points from the top's floorplan
-and writes them to the top's sign-off configuration. The pattern that fed
-the drop figures of run r19 is:
+The M8 and M9 positions are the straps' lower or left edges (run r24
+database). The M8 straps span y = 2.63 to 229.53 um, clear of both pin
+edges, and the M7 straps stop at y = 1.45 um, above the south edge's M7
+pins.
 
-=====  =====  =================================  ======================  ============
-rail   bumps  centres (um)                       M9 strap under the pad  feed points
-=====  =====  =================================  ======================  ============
-VDD    30     (25 + 50i, 25 + 50j), i = 0 to 5,  x = 26.08 + 50i         84
-              j = 0 to 4
-VSS    20     (50 + 50i, 50 + 50j), i = 0 to 4,  x = 51.08 + 50i         60
+Each rail has a bump every 50 um in x and y over the whole outline, with
+16 um pads that land on the M9 straps of their own rail, and the ground
+bumps sit 25 um east and south of the supply bumps. The drop analysis feeds
+each rail at up to three points 6 um apart on every strap of its rail under
+each pad. ``flow/bump_sources.py`` derives these points from the top's
+floorplan and writes them to the top's sign-off configuration. The pattern
+that fed the drop figures of run r24 is:
+
+=====  =====  =================================  ============
+rail   bumps  centres (um)                       feed points
+=====  =====  =================================  ============
+VDD    24     (25 + 50i, 50 + 50j), i = 0 to 5,  180
               j = 0 to 3
-=====  =====  =================================  ======================  ============
+VSS    25     (50 + 50i, 25 + 50j), i = 0 to 4,  182
+              j = 0 to 4
+=====  =====  =================================  ============
 
 The hand-off's IR report lists the pattern that fed its own figures, so a
 later bump arrangement shows there first. A copy must be placed with its
@@ -338,7 +347,7 @@ Power
 
 Power is taken at SS (0.63 V, 100 C) from the final netlists of both levels,
 with extracted parasitics and the testbench's activity (the project's
-power-ratio script, run r17). Full load is random FP32 at the full input
+power-ratio script, run r24). Full load is random FP32 at the full input
 rate. The register-file figures come from the register files' Liberty and
 are estimates.
 
@@ -346,19 +355,18 @@ are estimates.
 run             top's own cells   four slices'       register files    all
                                   cells              (estimate)
 ==============  ================  =================  ================  ================
-idle            1.19 mW           0.76 mW            4.12 mW           6.07 mW
-quarter load    4.28 mW           14.82 mW           31.52 mW          50.61 mW
-full load       10.81 mW          45.02 mW           95.95 mW          151.77 mW
+idle            1.27 mW           0.79 mW            4.12 mW           6.19 mW
+quarter load    4.60 mW           15.08 mW           31.52 mW          51.20 mW
+full load       11.69 mW          45.25 mW           95.95 mW          152.89 mW
 ==============  ================  =================  ================  ================
 
-Standard-cell power at idle is 3.5% of full load and at quarter load 34.2%,
-and for the top's own cells 11.0% and 39.6% (limits 15% and 40%). Signoff's
-own power check, which averages the whole workload run from bring-up to the
-last status read (3,225 ns), gives 85.5 mW for
-the block, 15.23 mW of it for each slice (runs r19 and r18). For comparison,
-the specification's register-file figures (1.4 mW per 128x64 file and
-0.9 mW per 64x64 file at full access) add up to 36.8 mW for the block's 32
-files.
+Standard-cell power at idle is 3.6% of full load and at quarter load 34.6%,
+and for the top's own cells 10.9% and 39.3% (limits 15% and 40%). Signoff's
+own power check takes the workload run's full-rate stretch (921 to
+1,636 ns), and charges each slice the 31.99 mW of its own run (r23). For
+comparison, the specification's register-file figures (1.4 mW per 128x64
+file and 0.9 mW per 64x64 file at full access) add up to 36.8 mW for the
+block's 32 files.
 
 IR drop
 -------
@@ -366,28 +374,26 @@ IR drop
 The specification allows 3% static drop per rail at 1.25 times full-load
 power, split as 0.5% for the slice and 1.9% for the top at full-load power.
 The slice is analysed from its own M6 pins, and the top from the bumps down
-to the slices' pins, so the two add. The figures are signoff's (runs r18 and
-r19), as the hand-off's IR report (written by ``flow/handoff/ir_report.py``)
-lists them with the bump pattern and the drop maps.
+to the slices' pins, so the two add. The figures are signoff's (runs r23 and
+r24) at full-load power, as the hand-off's IR report (written by
+``flow/handoff/ir_report.py``) lists them with the bump pattern and the drop
+maps.
 
 ====  ================  ================  =======  ===========  =====
 rail  slice             top               sum      1.25 x sum   limit
 ====  ================  ================  =======  ===========  =====
-VDD   0.210% (1.33 mV)  1.399% (8.81 mV)  1.609%   2.011%       3%
-VSS   0.145% (0.92 mV)  1.875% (11.8 mV)  2.021%   2.526%       3%
+VDD   0.404% (2.54 mV)  1.993% (12.6 mV)  2.397%   2.996%       3%
+VSS   0.463% (2.91 mV)  2.368% (14.9 mV)  2.831%   3.539%       3%
 ====  ================  ================  =======  ===========  =====
 
-The top's worst nodes are at ``u_slice1``, near (223.7, 60.4) um. The sum
-takes both levels' worst nodes together, which is an upper bound.
-
-Note that these drops are at signoff's power of the whole workload run, not
-at full-load power. The power check averages the run from reset to the end
-(3,225 ns), while the input runs at full rate only from 921 to 1,636 ns of
-it, and the configurations set no narrower window. Full-load power is higher
-(see Power), so the drops at full load are higher than the table shows, and
-they have not been measured. The register files' power in the analysis is
-what their Liberty and the configurations' per-file figures give, so every
-drop figure is an estimate.
+The top's worst nodes are at the east slices' pins, ``u_slice1`` at
+(223.7, 60.6) um on VDD and ``u_slice3`` at (223.7, 176.2) um on VSS. The sum
+takes both levels' worst nodes together, which is an upper bound. The top
+misses its 1.9% share on both rails, and the sum misses 3% on VSS: a chip
+that takes this block as it is must feed it better than the bump pattern
+above, or wait for a grid with wider M7 straps. The register files' power in
+the analysis is what their Liberty and the configurations' per-file figures
+give, so every drop figure is an estimate.
 
 Open items and what was not checked
 -----------------------------------
@@ -399,34 +405,31 @@ Open items and what was not checked
    * - item
      - state
      - run
+   * - release run
+     - the last ``make signoff`` from a clean checkout stopped in the top's
+       detailed route; the top of r24 was built after it on r23's slice, and no
+       clean run has been made since
+     - r23, r24
    * - top sign-off
-     - open: slack, clocks and electrical fail
-     - r19
-   * - setup, functional, SS
-     - -23.5 ps, worst at the ingress clock gate's enable from ``s_axis_tvalid``; 14
-       endpoints miss, among them paths from the settings registers to the rate loop
-     - r19
-   * - hold, FF
-     - -16.5 ps from the dealer's crossbar registers to rate-loop scan inputs (10 endpoints)
-     - r19
-   * - reset removal, shift
-     - -98.8 ps at SS from ``core_rst_n`` to the first synchronizer stage, which test mode bypasses
-     - r19
-   * - clock-pin slew, TT
-     - 97.0 ps against 60 ps at 41 of 4,526 pins
-     - r19
-   * - slew on ``test_mode``
-     - 2.62 ns against 0.32 ns on the net to the clock gates' test enables, which has no buffer
-     - r19
-   * - flat timing
-     - fails on the same paths as the top's slack
-     - r17
-   * - flat insertion at TT and FF
-     - not run, because the flat script reports insertion at SS only
-     - -
+     - open: electrical, clocks and ir; every other check passes
+     - r24
+   * - slew on data pins
+     - 0.559 ns against 0.32 ns at SS on 65 pins (``u_egress``, the dealer and
+       the south-edge input buffers); no repair after detailed route
+     - r24
+   * - clock-pin slew, TT, and port skew
+     - 111.3 ps against 60 ps on 11 pins, and one port register 54.4 ps off the
+       mean against 45.5 ps, both on two leaves of the ingress beat gate 0 whose
+       sinks spread 62 to 84 um
+     - r24
    * - IR drop at full-load power
-     - not run, because signoff's power window is the whole workload run
-     - r19
+     - top 1.99% VDD and 2.37% VSS against 1.9%; the sum at 1.25 times full
+       load is 3.54% on VSS against 3%
+     - r23, r24
+   * - flat timing
+     - hold -2 ps at FF from ``scan_in[16]`` to the first scan flop of
+       ``u_slice1``; setup, insertion and skew pass
+     - r24
    * - current density on the grid
      - not judged by signoff and not checked
      - -
@@ -436,21 +439,17 @@ Open items and what was not checked
    * - capture with ``test_mode`` high
      - no timing mode of its own
      - -
-   * - DRC
-     - the deck ran on 140 of the top's 696 windows and on 36 of the slice's 121, and
-       markers in rules that stock ASAP7 blocks also break are not judged
-     - r19, r18
    * - register-file layout
      - the register files are black boxes with no layout, so the GDS holds their
        LEF outline only and the deck and the connectivity trace see only their pins
-     - r19, r18
+     - r23, r24
    * - LVS
      - no device-level comparison, because ASAP7 has no LVS deck; signoff traces the
        GDS's metal and vias to the cells' pins and finds no open or short
-     - r19, r18
+     - r23, r24
    * - antenna
      - not checked, because ASAP7 has no antenna rules
-     - r19
+     - r24
 
 Some figures rest on estimates. The register files have a typical-only timing
 model and an abstract, so every path that touches them is an estimate. The

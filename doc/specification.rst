@@ -472,7 +472,7 @@ trunk, port to the slice pins                250 ps     35 ps   202 to 234 ps, 3
 slice, clock pin to its sinks                300 ps     40 ps   243 to 279 ps, 36 ps apart (r13)
 top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 ps above (r17)
 margin                                       50 ps      10 ps
-total                                        600 ps     100 ps  444 to 523 ps, 79 ps (r17)
+total                                        600 ps     100 ps  444 to 541 ps, 97 ps (r24)
 ===========================================  =========  ======  ==================================
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
@@ -481,8 +481,12 @@ the flow's estimate to extracted parasitics, which moved the pins from
 sink (279 ps) with 21 ps to spare. The slices' sinks span 445 to 513 ps in
 the flat analysis, and the top's own sinks are balanced into that window,
 so they need no insertion share. They may widen it by 15 ps, and they widen
-it by 11 ps (444 to 523 ps). The 50 ps margin is kept for a rebuilt trunk or
-slice tree, and the latest flat sink (523 ps) is 77 ps under the limit. The
+it by 11 ps (444 to 523 ps, r17). On the rebuilt levels of r24 the slices'
+sinks span 480 to 532 ps and the top's own 444 to 541 ps, so the top's
+sinks widen the window by 45 ps, 30 ps over their 15 ps, and the skew
+(97 ps) is 3 ps under its limit: the skew margin is spent, by the top's
+leaves, not by the trunk. The latest flat sink (541 ps) is 59 ps under the
+insertion limit. The
 slice's share is checked from its clock pin, with late arrivals at SS and
 no driver on the port, and the flat limits with ``checks/flat_timing.sh`` on
 both routed levels.
@@ -644,20 +648,29 @@ IR drop is at most 3% per rail at 1.25 times full-load power. A static drop
 scales with the current, so that is 2.4% at the full-load power that
 sign-off computes. The slice and top drops add, because a slice's grid hangs
 from the top's M7 straps at its M6 pins. The top's grid carries the current
-of the whole block from the bumps (85.5 mW in the workload run, 81.7 mW of
-it in the slices and register files, run r17), and a slice's grid only its
-own (15.2 mW, run r15), so the top takes the larger share: 1.9% for the top
-and 0.5% for the slice. Register files draw 1.4 mW (128x64) and 0.9 mW
-(64x64) each at full access. Power is taken at SS, 0.63 V and 100 C.
+of the whole block from the bumps, and a slice's grid only its own, so the
+top takes the larger share: 1.9% for the top and 0.5% for the slice.
+Register files draw 1.4 mW (128x64) and 0.9 mW (64x64) each at full access.
+Power is taken at SS, 0.63 V and 100 C, over the workload run's stretch at
+the full input rate (921 to 1,636 ns), where each slice draws 31.99 mW
+(run r23).
 
 =====  ======  ==================================================  ==========
 level  share   static drop, full load                              run
 =====  ======  ==================================================  ==========
-slice  0.5%    0.21% on the worst rail                             r15
-top    1.9%    1.88% on VSS and 1.40% on VDD, bumps as sources     r17, r19
-sum    2.4%    2.09%, so 2.6% at 1.25 times full load
+slice  0.5%    0.40% on VDD, 0.46% on VSS                          r23
+top    1.9%    1.99% on VDD, 2.37% on VSS, bumps as sources        r24
+sum    2.4%    2.39% on VDD and 2.83% on VSS, so 2.99% and 3.54%
+               at 1.25 times full load
 =====  ======  ==================================================  ==========
 
-The top has 0.02 points of its share left, so any change that adds current
-to the top's grid or takes metal out of it needs a new drop analysis. The
-slice has 0.29 points to spare.
+The slice keeps 0.04 points of its share. The top misses its share on both
+rails, and the sum misses the 3% requirement on VSS. The split was set on
+the whole run's power (85.5 mW in r17, 15.2 mW for a slice in r15); at full
+load the slices draw twice that, and the top's grid carries it from the
+bumps. The top's worst nodes are at the east slices' pins (``u_slice1`` and
+``u_slice3``, x = 223.7 um). The M8 and M9 meshes were widened to 1.9 um
+straps every 6 um (from 1.6 um every 10 um) before r22, and the bump
+pattern was moved in r20. The M7 straps that carry the current down to the
+slices (0.544 um every 10.8 um) were not changed, and they are the next
+candidate, with more bumps over the east slices.

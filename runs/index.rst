@@ -35,6 +35,7 @@ r21    nce_slice   signoff PASS at full load    +9.95      0           +4.0     
 r22    nce_top     detailed route, lost         +7.1 (GR)  -           -9.6 GR   0         -    -
 r23    nce_slice   release run: signoff PASS    +19.29     0           +5.33     0         0    4,159
 r23    nce_top     detailed route, stopped      -          -           +14.5 GR  0         59   -
+r24    nce_top     signoff OPEN                 +6.63      0           +4.64     0         0    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -64,3 +65,4 @@ Records
    r21_slice_full_load
    r22_top_interrupted
    r23_release_run
+   r24_top_routed

@@ -1,12 +1,13 @@
 r24: the top routed clean on the moved M8 grid, with the route ECOs in its final report
-======================================================================================
+=======================================================================================
 
 **r24** is ``make top-final NUM_CORES=8`` from synthesis, on r23's slice
 (its results and views copied from the release run's build folder), with
-the M8 straps 2.5 um off the die edge (r23's route fault). Its final report
-carries the two ECO stages of this commit: hold buffers at the pin on
-extracted parasitics (``hold_eco.tcl``) and threshold-flavour swaps for setup
-(``setup_swap.tcl``).
+the M8 straps 2.5 um off the die edge (r23's route fault). Its route ECOs,
+added during the run, are hold buffers at the pin on extracted parasitics
+(``hold_eco.tcl``) and threshold-flavour swaps for setup
+(``setup_swap.tcl``); the last form of them runs after the fill step
+(``route_eco.tcl``), and the final report and GDS were made again with it.
 
 Clock tree and global route
 ---------------------------
@@ -62,5 +63,30 @@ registers. The final report now ends::
    worst slack max 6.63
    worst slack min 4.64
 
-No cell moved and no wire changed, so the routed database and the GDS stay
-clean without another detailed route.
+No cell moved and no wire changed.
+
+The first sign-off run on that database failed routing and LVS::
+
+   fail rules/Min_Area/M2: 11600 in .../routing/violations.txt
+   fail rules/Corner_Spacing/M3: 2087 ...
+   fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECOs had extracted the design in the final report's own session, before
+it wrote the database. They now run after the fill step, each in an
+openroad session of its own (``route_eco.tcl``): the hold session writes
+``6_1_fill.odb`` only after a new detailed route and never after an
+extraction, and the setup session only writes the list of swaps
+(``6_1_swaps.tcl``), which the final report applies before it writes the
+database. The gate-clock step also swaps one buffer at a time now, until the
+enable meets the margin::
+
+   Hold ECO: 0 inputs to buffer, 0 left as they are
+   Setup swap, round 0: 4 endpoints under 3 ps, 6 cells to LVT
+   Gate clock: u_ingress/gen_beat\[6\].u_gate_beat/g_x1.u_cell, 2 of 3 own clock buffers to RVT, enable slack 8.10 ps
+   Gate clock: u_ingress/gen_beat\[7\].u_gate_beat/g_x1.u_cell, 1 of 1 own clock buffers to RVT, enable slack 11.91 ps
+   Setup swap after, 9 cells swapped:
+   worst slack max 6.63
+   worst slack min 4.64
+
+The second sign-off run passed routing (6 of 6) and LVS (7 of 7).

@@ -12,42 +12,44 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** The slice (`nce_slice`) is signed off: `signoff run
-signoff/nce_slice.toml` ends in SIGNOFF PASS on the routed slice (r15, and r18
-on the landed RTL). The top (`nce_top`) is routed to GDS (r16), and its
-sign-off run ends in SIGNOFF OPEN (r19): 26 checks pass, and three
-(electrical, slack and clocks) fail, each listed in `signoff/pending` with
-its figure and cause. The project's flat timing fails on the same paths. The
-gate-level runs, which failed in r17, pass since the slices' RTL assertions
-wait for reset (r18). The
-RTL is frozen (see the specification, Floorplan). The table gives each target
-with the figure that was measured and the run in `runs/` that gave it. Bench,
-mutant and coverage figures are those of `make ci` on the commit that carries
-this README.
+**Status.** Release 1.0 is not declared: the release run from a clean
+checkout (`make signoff`, run r23, commit 1843a14) signed off the slice and
+stopped in the top's detailed route, and no clean run has been made since the
+fixes. The slice (`nce_slice`) is signed off: `signoff run
+signoff/nce_slice.toml` ends in SIGNOFF PASS on the slice built in r23
+(27 checks). The top (`nce_top`) is routed clean to GDS (r24, `make
+top-final` on r23's slice), and its sign-off run has every check passing but
+three that stand in `signoff/pending` with their figure and cause: slew on
+65 data pins at SS (electrical), one ingress leaf clock with 111 ps of slew
+at TT and one port register 54 ps off the mean (clocks), and the static drop
+at full-load power, 1.99% on VDD and 2.37% on VSS against 1.9% (ir). The
+project's flat timing misses hold by 2 ps at FF into one slice's first scan
+flop. The RTL is frozen (see the specification, Floorplan). The table gives
+each target with the figure that was measured and the run in `runs/` that
+gave it; r23 is the release run and r24 the top build after it. Bench,
+mutant and coverage figures are those of the sign-off runs named.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r15 and r17 |
-| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r15 and r17 |
-| slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +9.95 ps at SS, hold +4.0 ps at FF | r15, r18 on the landed RTL |
-| top sign-off | SIGNOFF PASS | OPEN: electrical, slack and clocks fail (`signoff/pending`), 26 checks pass | r19 |
-| setup and hold at the top | met at every corner | setup -23.5 ps (func, SS), hold -16.5 ps (FF), removal -98.8 ps (shift) | r17 |
-| clock insertion, flat | at most 600 ps at SS | 444 to 523 ps (`make flat-timing`) | r17 |
-| clock skew, flat | at most 100 ps at SS | 79 ps on core_clk, 43 ps on ring_clk | r17 |
-| slice clock share (plan) | 250 ps from the slice pin | 243 to 279 ps, mean 236 ps | r13 |
-| top clock to slice pins (plan) | 300 ps | 215 ps at the balancing step | r16 |
-| cells per slice | 26,000 planned | 25,267 logic cells, 27,866 after synthesis, 29,067 placed | r15 |
-| cells of the top | 13,000 planned | 16,954 logic cells (signoff size); 118,022 over both levels | r17 |
-| slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized, 56.1% routed with the register files | r04, r15 |
-| top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r16 |
-| SLVT share | at most 25% | 0% at both levels | r17 |
-| idle and quarter-load power | 15% and 40% of full load | top 11.0% and 39.6%, slices 1.7% and 32.9%, all 3.5% and 34.2% (`make power-ratio`) | r17 |
-| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r17 |
-| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r17 |
-| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.21%, top 1.88% (VSS) with bumps as sources | r15, r17 |
-| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 8 own chains of 40 at its ports (longest 600); shift passes on the final netlists | r17 |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 16, slice 30 and 18 | signoff mutants on the RTL |
-| coverage | 90% of lines and branches | slice 100% and 99.5%, top 99.1% and 95.9% | r15, r17 |
+| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r23 |
+| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r23 |
+| slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +19.29 ps at SS, hold +5.33 ps at FF | r23 |
+| top sign-off | SIGNOFF PASS | OPEN: electrical, clocks and ir on the pending list; every other check passes | r24 |
+| setup and hold at the top | met at every corner | met in sign-off (slack passes); flow extraction +6.63 ps setup, +4.64 ps hold | r24 |
+| clock insertion, flat | at most 600 ps at SS | 444 to 541 ps (`make flat-timing`) | r24 |
+| clock skew, flat | at most 100 ps at SS | 97 ps on core_clk, 38 ps on ring_clk | r24 |
+| flat timing slack | met at SS and FF | setup +14 ps at SS; hold -2 ps at FF (one slice scan input) | r24 |
+| cells per slice | 26,000 planned | 27,726 after synthesis, 25,148 in sign-off's count | r23 |
+| slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r23 |
+| top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r24 |
+| SLVT share | at most 25% | 0% at both levels | r24 |
+| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r24 |
+| idle and quarter-load power | 15% and 40% of full load | top 10.9% and 39.3%, slices 1.8% and 33.3%, all 3.6% and 34.6% (`make power-ratio`) | r24 |
+| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r24 |
+| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS; top 1.99% VDD, 2.37% VSS | r23, r24 |
+| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600); shift passes on the final netlists | r24 |
+| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 | r23 |
+| coverage | 90% of lines and branches | signoff coverage passes at both levels | r23, r24 |
 
 ## Using it
 
@@ -94,6 +96,26 @@ bumps (`signoff/nce_top_bumps.toml`). `make place` takes both levels through
 placement, `make pictures` redraws the placed layouts in `runs/img`, and
 `make cases` rewrites `tests/cases` from `tests/generate_cases.py`. Build
 results go to `build/`.
+
+The top's route ECOs run inside `make top-final`, after the fill step
+(`flow/scripts/route_eco.tcl`): a hold ECO on extracted parasitics that puts
+buffers at the pin and routes again (`hold_eco.tcl`, 3 ps margin), and
+threshold-flavour swaps for setup (`setup_swap.tcl`), which the final
+report applies. Both keep the thread count that `make signoff` pins
+(`NUM_CORES=8`).
+
+## Hand-off views
+
+`make handoff`, the last step of `make signoff`, writes `build/handoff` from
+the routed databases, their abstracts and the sign-off runs: for each level
+GDS (the top's with its slices merged), the LEF abstract with its supply
+pins (the slice's M6 straps, the top's M8 and M9 meshes), Liberty at SS, TT
+and FF with the clock port's insertion, the final netlist and a netlist with
+supplies, SPEF at the sign-off corners, stand-alone SDC for the `func` and
+`shift` modes, notes, and the IR report of both levels with the bump
+pattern and drop maps. Every generator is in `flow/handoff`; no view is
+committed. Figures that rest on the register files' typical-only model are
+marked as estimates. The integration notes are `doc/integration.rst`.
 
 ## Layout of the repository
 
