@@ -35,7 +35,7 @@ r21    nce_slice   signoff PASS at full load    +9.95      0           +4.0     
 r22    nce_top     detailed route, lost         +7.1 (GR)  -           -9.6 GR   0         -    -
 r23    nce_slice   release run: signoff PASS    +19.29     0           +5.33     0         0    4,159
 r23    nce_top     detailed route, stopped      -          -           +14.5 GR  0         59   -
-r24    nce_top     signoff OPEN                 +6.63      0           +4.64     0         0    -
+r24    nce_top     signoff OPEN                 +13.60     0           +6.72     0         0    3,747
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock

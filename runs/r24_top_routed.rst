@@ -90,3 +90,65 @@ enable meets the margin::
    worst slack min 4.64
 
 The second sign-off run passed routing (6 of 6) and LVS (7 of 7).
+
+Sign-off
+--------
+
+The third sign-off run, with the pending list rewritten for r24, ended::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 65 pins over; worst u_egress/_07926_/B 0.559 ns (at most 0.32), input952/A 0.4697 ns
+   PASS  slack        42 of 43 items passed
+   OPEN  clocks       11 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.054377 ns (at most 0.04545), u_ingress/write_data[4]$_SDFF_PP0_/CLK at 0.5002, mean 0.4459
+         fail slew/func/TT: 111.31 ps (at most 60), u_ingress/write_addr[2]$_DFF_P_/CLK; 11 of 4526 pins over
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 1.9933 % (at most 1.9), 12.6 mV at u_slice1 (223.71, 60.561)
+         fail drop/VSS: 2.3683 % (at most 1.9), 14.9 mV at u_slice3 (223.71, 176.199)
+   PASS  drc          3 of 3 items passed, 1070 s
+   SIGNOFF OPEN nce_top (not signed off): 26 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+(The slack check of the run before passed every timing item and failed only
+because the pending list still held its r19 row.)
+
+==========================  ==================  ===================  =======
+figure                      r19 (r16 DB)        r24                  limit
+==========================  ==================  ===================  =======
+setup, func SS              -23.5 ps            +13.60 ps            0
+hold, func and shift FF     -16.5 ps            +6.72 ps             0
+removal, shift              -98.8 ps            resets held high     0
+slew on data pins, SS       2.62 ns, 120 pins   0.559 ns, 65 pins    0.32 ns
+clock-pin slew, TT          97.0 ps, 41 pins    111.3 ps, 11 pins    60 ps
+port-register skew, SS      35.1 ps             54.4 ps, 1 register  45.5 ps
+static drop VDD / VSS       1.40 / 1.88%        1.99 / 2.37%         1.9%
+power (signoff window)      85.5 mW, whole run  190.6 mW, full load  -
+DRC violations after route  0                   0                    0
+==========================  ==================  ===================  =======
+
+The drop rose because the power window is now the full-load stretch, not
+because the grid lost metal. The test_mode tree's leaf nets to the clock
+gates' SE pins no longer appear in the slew list, but its root net to the
+six leaf buffers does: 0.445 ns at ``test_mode_leaf4258/A`` at FF and up to
+0.42 ns on three other leaf inputs, against 0.32 ns. One root buffer drives
+leaves spread over the spine, and a second level or a stronger root is the
+fix. scan_en and the two resets have one load each at the top. So not every
+static control net meets slew yet; capacitance and fanout pass in both modes
+(electrical: 7 of 13 items pass, every failing item is slew).
+
+The project's scripts on the r24 netlists (``/var/cache`` logs of this run
+are not committed)::
+
+   SCAN SHIFT PASS: nce_top, 40 chains, longest 600 flops
+   PASS  nce_top: 0 of 85284 cells SLVT, 0.0% (at most 25.0%)
+   PASS  gated flops: 4445 of 4526 flops behind leaf gates, 98.2% (at least 90.0%)
+   FLAT TIMING FAIL: hold slack -0.002 ns (func FF, shift FF)
+       scan_in[16] -> u_slice1/u_coder/pair_low[25]$_DFF_P_/SI
+       func SS setup +14 ps, insertion 444 to 541 ps, skew 97 ps
+   top 10.9% / 39.3%, slices 1.8% / 33.3%, all 3.6% / 34.6%: POWER RATIO PASS
+   REGFILE ENABLES PASS (24512 enabled port cycles at quarter load, 0 at idle)
+   four-state: PASS
+
+What limits each open item, and what the next run should try, is in
+``signoff/pending``.

@@ -35,7 +35,9 @@ mutant and coverage figures are those of the sign-off runs named.
 | header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r23 |
 | slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +19.29 ps at SS, hold +5.33 ps at FF | r23 |
 | top sign-off | SIGNOFF PASS | OPEN: electrical, clocks and ir on the pending list; every other check passes | r24 |
-| setup and hold at the top | met at every corner | met in sign-off (slack passes); flow extraction +6.63 ps setup, +4.64 ps hold | r24 |
+| setup and hold at the top | met at every corner | setup +13.60 ps at SS (func), hold +6.72 ps at FF | r24 |
+| top power | - | 190.6 mW at full load over the block (signoff power, slices at 31.99 mW each) | r24 |
+| cells of the top | 13,000 planned | 18,918 after synthesis (signoff's count, slices aside) | r24 |
 | clock insertion, flat | at most 600 ps at SS | 444 to 541 ps (`make flat-timing`) | r24 |
 | clock skew, flat | at most 100 ps at SS | 97 ps on core_clk, 38 ps on ring_clk | r24 |
 | flat timing slack | met at SS and FF | setup +14 ps at SS; hold -2 ps at FF (one slice scan input) | r24 |
