@@ -143,9 +143,10 @@ Second review
      - Port budgets are referred to the mean clock arrival at the port
        registers, and the stream registers are held within 30 ps of it.
      - sign-off timing with propagated clocks: the slice's port registers
-       are within 19.8 ps of the mean and every slack check passes (run
-       r15); at the top the ports' checks pass and the clock-gating check
-       of one input enable misses by 23.5 ps (run r17, open)
+       are within 16.5 ps of the mean and every slack check passes (run
+       r23); at the top every slack check passes (setup +13.6 ps at the
+       ingress gate enable, run r24), and one port register is 54.4 ps off
+       the mean against 45.5 ps (open, signoff/pending)
    * - S3
      - After a core reset alone, a receiver that was not reset pairs new
        packets with old headers.

@@ -188,25 +188,26 @@ sink of both levels, at SS only.
 =========================================  =============  ========  ========  ======
 figure                                     SS             TT        FF        run
 =========================================  =============  ========  ========  ======
-``core_clk``, mean at the port registers   444.8 ps       342.1 ps  284.1 ps  r19
-``ring_clk``, mean at the port registers   188.4 ps       140.1 ps  114.5 ps  r19
-``core_clk``, skew among port registers    35.1 ps        32.5 ps   32.5 ps   r19
-``core_clk``, flat, every sink             444 to 523 ps  not run   not run   r17
-``core_clk``, flat skew                    79 ps          not run   not run   r17
-``ring_clk``, flat, every sink             168 to 211 ps  not run   not run   r17
+``core_clk``, mean at the port registers   445.9 ps       342.5 ps  284.3 ps  r24
+``ring_clk``, mean at the port registers   188.1 ps       139.8 ps  114.2 ps  r24
+``core_clk``, worst port register off it   54.4 ps        49.7 ps   46.2 ps   r24
+``core_clk``, flat, every sink             444 to 541 ps  not run   not run   r24
+``core_clk``, flat skew                    97 ps          not run   not run   r24
+``ring_clk``, flat, every sink             174 to 212 ps  not run   not run   r24
 =========================================  =============  ========  ========  ======
 
 The limits are 600 ps of insertion and 100 ps of skew at SS, flat over both
-levels. Inside a slice the sinks are 243 to 279 ps from its clock pin at SS
-(run r13).
+levels. Inside a slice the sinks are 480 to 532 ps from the top's clock port at SS
+in the flat analysis (run r24).
 
 The port budgets count from the mean arrival at the port registers, so the
 integrator balances the controller's clock spine to deliver the clock to the
-controller's stream registers at that same time (444.8 ps after the clock
-reaches ``core_clk`` at SS). The insertion delay then takes nothing from the
-budgets. The top's Liberty views keep the SDC's driving cell on
-``core_clk``, which stands for the chip's clock driver, so the chip's timing
-should not add another driver in front of the pin (run r17).
+controller's stream registers at that same time (445.9 ps after the clock
+reaches ``core_clk`` at SS, run r24). The insertion delay then takes nothing
+from the budgets. The top's Liberty views are written from an SDC with no
+driving cell on ``core_clk`` or ``ring_clk``, as the slice's are, so the
+chip's own clock driver comes in front of the pin in the chip's timing; the
+hand-off SDC names the driving cell that the block was signed off with.
 
 Port budgets
 ------------
@@ -240,9 +241,9 @@ takes it. The scan ports keep 100 ps in functional mode only so that they
 stay constrained, since the scan multiplexers are held off and the tester
 strobes ``scan_out`` in shift.
 
-In the present database ``s_axis_tvalid`` misses its budget: setup at SS is
--23.5 ps from the port to the enable of the ingress clock gate (run r19). The
-worst output path meets its budget by +56.9 ps at SS (r19).
+In the present database every port meets its budget. The worst input path
+is ``s_axis_tvalid`` to the enable of an ingress beat clock gate, +13.6 ps at
+SS (run r24).
 
 Resets
 ------
@@ -325,7 +326,7 @@ chains                                          clock     flops         output
 
 An inverted chain returns its pattern at ``scan_out`` complemented. The
 lengths and polarities are those of the scan shift simulation on the final
-netlists (run r17). The longest chain takes 600 shift cycles, 6.0 us at
+netlists (run r24). The longest chain takes 600 shift cycles, 6.0 us at
 100 MHz.
 
 Test protocol:
@@ -439,6 +440,11 @@ Open items and what was not checked
    * - capture with ``test_mode`` high
      - no timing mode of its own
      - -
+   * - DRC
+     - the deck ran on 140 of the top's 696 windows and on the slice's sample, and
+       153,148 markers at the top in 19 rules that stock ASAP7 blocks also break
+       are not judged
+     - r24, r23
    * - register-file layout
      - the register files are black boxes with no layout, so the GDS holds their
        LEF outline only and the deck and the connectivity trace see only their pins
