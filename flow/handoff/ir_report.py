@@ -298,10 +298,20 @@ def table(header, rows):
     return lines + [rule, ""]
 
 
+def resolve(level, value):
+    """A window edge is a number of ns or the name of a bench figure
+    (load_start_ns, load_end_ns), as the sign-off configurations give it."""
+    if value is None or isinstance(value, (int, float)):
+        return value
+    if value not in ("load_start_ns", "load_end_ns"):
+        fail(f"{level['name']}: power window edge '{value}' is neither a number nor a bench figure")
+    return level[value]
+
+
 def window(level):
     settings = level["settings"]
-    start = settings.get("from_ns", (None, None))[0]
-    end = settings.get("to_ns", (None, None))[0]
+    start = resolve(level, settings.get("from_ns", (None, None))[0])
+    end = resolve(level, settings.get("to_ns", (None, None))[0])
     inside = start is not None and end is not None \
         and level["load_start_ns"] <= start and end <= level["load_end_ns"]
     return start, end, inside
