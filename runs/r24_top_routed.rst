@@ -152,3 +152,16 @@ are not committed)::
 
 What limits each open item, and what the next run should try, is in
 ``signoff/pending``.
+
+Hand-off
+--------
+
+``make handoff`` on r24's top and r23's slice wrote 16 views for each level
+(GDS, LEF, Liberty, netlists, SPEF and SDC at SS, TT and FF, both modes)
+and the notes, and then stopped in the IR report, which could not read a
+power window given by the name of a bench figure. With that fixed, the
+report was written into the same folder::
+
+   nce_top: verdict OPEN, 9 inputs as signed off
+   ir_report: wrote build/handoff.partial/ir_report.rst and nce_slice_ir.png, nce_top_ir.png
+   VSS   0.463    2.368  2.831  3.539    3        -0.539    16.3           83.7
