@@ -16,14 +16,21 @@ step slice_gds make slice-final NUM_CORES=8
 # A level's views are written only from its routed database; the abstract's
 # rule would otherwise start a failed route again (r23)
 step slice_views bash -c "test -s $slice/6_final.odb && make slice-abstract"
-step top_gds make top-final NUM_CORES=8
+
+# The slice's sign-off runs beside the top's build, which reads only the
+# slice's views and GDS
+(signoff run signoff/nce_slice.toml -j 4 --record > "$logs/slice_signoff_run.log" 2>&1
+ echo $? > "$logs/slice_signoff_run.status") &
+slice_signoff=$!
+step top_gds make top-final NUM_CORES=10
 step top_views bash -c "test -s $top/6_final.odb && make top-abstract"
 step slice_picture make slice-routed-picture
 step top_picture make top-routed-picture
 
 # Sign-off; a verdict of OPEN (failures all on the pending list) passes here
-step slice_signoff signoff run signoff/nce_slice.toml -j 4 --record
-step top_signoff signoff run signoff/nce_top.toml -j 4 --record
+wait $slice_signoff
+step slice_signoff bash -c "cat $logs/slice_signoff_run.log && exit \$(cat $logs/slice_signoff_run.status)"
+step top_signoff signoff run signoff/nce_top.toml -j 8 --record
 
 # Own target scripts
 step scan_shift make scan-shift SCAN_SHIFT_STAGE=6_final

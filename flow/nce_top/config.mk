@@ -79,6 +79,10 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
+# Repair keeps 30% of the slew limit in hand. Routed wires of the dealer,
+# egress and south-edge input nets read up to 1.4 times their global-route
+# estimate, and 65 pins broke the 0.32 ns limit at SS (r24).
+export SLEW_MARGIN = 30
 
 # Clock tree: our trunk from the port to the slice pins and the spine's
 # leaf groups, the tree builder below the leaf gates and on ring_clk, and
@@ -89,6 +93,8 @@ export PRE_CTS_TCL = $(NCE_SCRIPTS)/top_clock_trunk.tcl
 export NCE_CONTROL_FANOUT = 16
 export NCE_CONTROL_LEAF_BUFFER = BUFx4_ASAP7_75t_R
 export NCE_CONTROL_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+export NCE_CONTROL_REACH_UM = 50
+export NCE_CONTROL_SPAN_UM = 40
 # Leaf clusters of at most 12 sinks within 20 um, since the stock 50 um
 # leaves under the rate loop's gates reached 97 ps of slew at typical (run r17)
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
@@ -107,6 +113,7 @@ export NCE_BALANCE_BLOCK_INSERTION_PS ?= 236
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export NCE_LEAF_BUFFERS_TO_SINKS = 1
+export NCE_LEAF_SPLIT_UM = 30
 # Extraction read hold up to 26 ps worse than the global-route estimate
 # where leaf clock nets had wandered (r17), so repair keeps 15 ps
 export HOLD_SLACK_MARGIN = 15
@@ -121,6 +128,7 @@ export OR_SEED = 7
 # with more margin than repair since extraction reads worse than the estimate
 export POST_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/hold_fix.tcl
 export NCE_HOLD_PIN_MARGIN_PS = 25
+export NCE_HOLD_PIN_BLOCK_MARGIN_PS = 35
 export NCE_HOLD_STEP_PS = 10
 export NCE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
@@ -129,6 +137,9 @@ export NCE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # The flow's extraction read hold within 0.2 ps of sign-off's (r20), so a
 # small margin serves; any input under it costs a full detailed route.
 export NCE_ECO_HOLD_MARGIN_PS = 3
+# Slice inputs keep 8 ps: flat timing read scan_in[16] into u_slice1's first
+# chain flop at -2 ps where the top's view of the slice passed it (r24)
+export NCE_ECO_HOLD_BLOCK_MARGIN_PS = 8
 # Setup by threshold-flavour swaps, after the hold ECO (setup_swap.tcl),
 # with the same small margin; the final report applies them
 export NCE_ECO_SETUP_MARGIN_PS = 3

@@ -14,7 +14,7 @@
 # margin passes through unchanged. Setup at SS and hold at FF are reported
 # on a fresh extraction afterwards.
 
-foreach var {RCX_RULES NCE_ECO_HOLD_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
+foreach var {RCX_RULES NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "hold_eco: $var is not set"
@@ -26,6 +26,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 5_route.sdc
 set eco_block [ord::get_db_block]
 set eco_margin $::env(NCE_ECO_HOLD_MARGIN_PS)
+set eco_block_margin $::env(NCE_ECO_HOLD_BLOCK_MARGIN_PS)
 set eco_step $::env(NCE_HOLD_STEP_PS)
 set eco_buffer $::env(NCE_HOLD_BUFFER)
 set_propagated_clock [all_clocks]
@@ -53,12 +54,19 @@ set eco_short {}
 set eco_skipped 0
 # Path ends die at the next timing update, so they are read out first
 set eco_ends {}
-foreach path [find_timing_paths -path_delay min -slack_max $eco_margin \
+foreach path [find_timing_paths -path_delay min -slack_max [expr {max($eco_margin, $eco_block_margin)}] \
   -group_path_count 5000 -endpoint_path_count 1] {
   lappend eco_ends [list [get_property $path endpoint] [get_property $path slack]]
 }
 foreach end $eco_ends {
   lassign $end pin slack
+  # Inputs of a slice keep more, since flat timing reads them worse than
+  # the slice's view does
+  set margin $eco_margin
+  if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set margin $eco_block_margin
+  }
+  if {$slack >= $margin} continue
   # A hold endpoint is a data input of a register, register file, clock gate
   # or slice; only output ports are left, since their delay is the budget's
   if {[$pin is_top_level_port]} {
@@ -66,7 +74,7 @@ foreach end $eco_ends {
     incr eco_skipped
     continue
   }
-  set need [expr {int(ceil(($eco_margin - $slack) / double($eco_step)))}]
+  set need [expr {int(ceil(($margin - $slack) / double($eco_step)))}]
   set room [expr {int(floor([get_property $pin slack_max] / (3.0 * $eco_step)))}]
   set count [expr {min($need, $room)}]
   if {$count < $need} {

@@ -32,9 +32,17 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: their M6 straps are their supply pins
+# Slices: their M6 straps are their supply pins. The drop analysis feeds a
+# slice's current into each of its M6 pins at the pin's middle, which is the
+# slice's centre line. With the die's 10.8 um M7 pitch that line fell 5 um
+# from the nearest strap of either rail on the east slices, and the M6 run to
+# it gave most of the top's drop (2.37% on VSS in r24, 0.88% with M6 made
+# ideal). M7 straps every 5.4 um over the slices, whose pair sits on the
+# centre line, took the same database to 1.25% on VSS and 1.50% on VDD.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells nce_slice
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 3.25
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # Input-buffer register files
 define_pdn_grid -name register_files -voltage_domains CORE -macro \

@@ -101,10 +101,11 @@ results go to `build/`.
 
 The top's route ECOs run inside `make top-final`, after the fill step
 (`flow/scripts/route_eco.tcl`): a hold ECO on extracted parasitics that puts
-buffers at the pin and routes again (`hold_eco.tcl`, 3 ps margin), and
-threshold-flavour swaps for setup (`setup_swap.tcl`), which the final
-report applies. Both keep the thread count that `make signoff` pins
-(`NUM_CORES=8`).
+buffers at the pin and routes again (`hold_eco.tcl`, 3 ps margin, 8 ps at
+slice inputs), and threshold-flavour swaps for setup (`setup_swap.tcl`),
+which the final report applies. Both keep the thread count that
+`make signoff` pins for the top (`NUM_CORES=10`, beside the slice's
+sign-off; the slice builds at 8).
 
 ## Hand-off views
 
