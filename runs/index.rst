@@ -66,3 +66,4 @@ Records
    r22_top_interrupted
    r23_release_run
    r24_top_routed
+   r25_top_grid_and_slew_trials

@@ -49,12 +49,6 @@ for {set round 0} {$round < 3} {incr round} {
   incr pins_fixed [llength $short]
   puts "Hold at the pin, round $round: [llength $short] inputs under their margin, $added buffers in all"
 }
-
-# The hold buffers' nets get the flow's slew repair again. Repair ran before
-# them, and the first trial of a 30% slew margin still read 18 pins over the
-# limit after them (r25).
-estimate_parasitics -global_routing
-repair_design_helper
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
