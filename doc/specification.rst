@@ -578,7 +578,8 @@ west edge at the height of the gap between ``u_slice0`` and ``u_slice2``, and
 The slice's grid has M1 and M2 rails, M5 straps over the logic and the
 register files (whose supply pins are on M4), and M6 straps that are its
 supply pins. The top has the same grid in the spine, M7 straps over the whole
-die that meet the slices' M6 pins, and M8 and M9 meshes. Each rail has a bump
+die that meet the slices' M6 pins, twice as dense over the slices, and M8
+and M9 meshes. Each rail has a bump
 every 50 um in x and y, and the ground bumps are offset from the supply bumps
 by 25 um in both directions.
 

@@ -95,31 +95,43 @@ r25b ran from the clock tree with both::
    [INFO RSZ-0034] Found 176 slew violations.      (repair at global route)
    Hold at the pin, round 1: 18 inputs under their margin, 3394 buffers in all
    [INFO RSZ-0034] Found 16 slew violations.       (repair after the hold buffers)
+   final |     +0.0% |       0 |       0 |            16 |         0
    worst slack min 1.73
 
-Global route had no overflow. On the same reading as above, r25b gave 10
-pins over the slew limit (40 in r25a, 10 in r24) and none of them a
-test_mode pin, hold +14.37 ps at SS, but setup -33.52 ps at SS::
+The second repair changed no cell: it found 16 pins over the margin and
+could fix none of them. Global route had no overflow. On the same reading
+as above, r25b gave 10 pins over the slew limit (40 in r25a, 10 in r24),
+none of them a test_mode pin, hold +14.37 ps at SS, but setup -33.52 ps at
+SS::
 
+   494.7  494.7   clock network delay (mean of the port registers)
    410.0  904.7 ^ input external delay
     33.2  937.9 ^ s_axis_tdata[446] (in)
     58.1  996.0 ^ wire4313/Y (BUFx12_ASAP7_75t_R)      43.1 fF of wire
    283.6 1279.6 ^ input928/Y (BUFx2_ASAP7_75t_R)       0.533 ns at its input
     28.1 1307.7 ^ u_ingress/_2368_/Y (AND2x2_ASAP7_75t_L)
-   -33.5         slack (VIOLATED)
+   429.8 1338.8   clock network delay at u_ingress/write_data[446]
+   -33.5          slack (VIOLATED)
 
-The input buffer of ``s_axis_tdata[446]`` stands about 165 um from its pin
-on the south edge, beside the register that it feeds, and repair put a
-strong buffer at the pin that drives the whole distance; the wire's own
-resistance gives the slew. Two of the other nine slew misses are input
-buffers of the same kind, and the rest dealer register outputs. The flow's
-hold estimate fell from 15.34 ps to 1.73 ps with the second repair, which
-would likely have cost a hold ECO and a second detailed route. On this
-path alone the second repair cost at least 26 ps of setup (r25a's worst
-path was -7.01 ps elsewhere) for 8 fewer slew pins, so it was taken out
-again before the release run. The input pins' distance to their registers
-is the cause to take up next: a repeater halfway, or input buffers held at
-their pins with a repeater near the load.
+Two things meet on this path. The input buffer of ``s_axis_tdata[446]``
+stands about 165 um from its pin on the south edge, beside the register
+that it feeds, and the buffer that repair put at the pin drives the whole
+distance, so the wire's own resistance gives 0.533 ns of slew. And the
+register's clock arrives 65 ps before the port registers' mean, where r24
+had one register 54 ps after it: the split leaves carry less load and run
+early, and the balancing step moves whole groups, not single leaves. Two of
+the other nine slew misses are input buffers of the same kind, and the rest
+dealer register outputs.
+
+Before this reading, the second repair was blamed for the change from r25a
+and taken out of the flow again before the release run. The release run's
+global route, without it, came out the same as r25b in every figure above
+(3394 hold buffers, flow hold 1.73 ps, setup -33.52 ps), so the change came
+from the clock tree step (the control tree's new groups and the leaf
+split), not from the second repair. The causes to take up next are the
+input pins' distance to their registers (a repeater halfway, or input
+buffers held at their pins), and the port registers' leaves, which the
+balancing step should bring to the mean one by one.
 
 What was not checked
 --------------------
