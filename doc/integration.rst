@@ -11,11 +11,11 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
-The block is not signed off. The slice passes sign-off (run r23, the
-release run from a clean checkout). The top is routed clean to GDS (run r24,
-on r23's slice), and its sign-off run ends open on three checks: slew on
-data pins (electrical), one ingress leaf clock (clocks) and the static drop
-at full-load power (ir). They are listed with their figures under Open
+The block is not signed off. In the release run from a clean checkout (run
+r26) the slice passes sign-off, and the top is routed clean to GDS and its
+sign-off ends open on two checks: slew on data pins (electrical) and the
+port registers' clock spread with clock-pin slew on a few leaves (clocks).
+The static drop passes at both levels. They are listed with their figures under Open
 items, and the figures in this document are those of the present databases,
 each with the run that gave it.
 
@@ -138,12 +138,17 @@ pins. The chip connects only to M9.
 layer  direction   width (um)  pitch (um)  VDD at (um)         VSS at (um)
 =====  ==========  ==========  ==========  ==================  ==================
 M7     vertical    0.544       10.8        x = 2.98 + 10.8k    x = 2.08 + 10.8k
+M7     vertical    0.544       5.4         over each slice     over each slice
 M8     horizontal  1.9         6.0         y = 5.63 + 6k       y = 2.63 + 6k
 M9     vertical    1.9         6.0         x = 3.13 + 6k       x = 0.13 + 6k
 =====  ==========  ==========  ==========  ==================  ==================
 
-The M8 and M9 positions are the straps' lower or left edges (run r24
-database). The M8 straps span y = 2.63 to 229.53 um, clear of both pin
+The positions are the straps' lower or left edges (run r26 database; M8
+and M9 unchanged since r24). Over the slices the M7 straps of each rail
+repeat every 5.4 um from the slice's own outline, with a VDD and VSS pair
+on each slice's centre line (for example VDD at x = 176.01 + 5.4k over
+``u_slice1``), since the drop analysis feeds a slice's current into its M6
+pins at their middle. The M8 straps span y = 2.63 to 229.53 um, clear of both pin
 edges, and the M7 straps stop at y = 1.45 um, above the south edge's M7
 pins.
 
@@ -153,7 +158,7 @@ bumps sit 25 um east and south of the supply bumps. The drop analysis feeds
 each rail at up to three points 6 um apart on every strap of its rail under
 each pad. ``flow/bump_sources.py`` derives these points from the top's
 floorplan and writes them to the top's sign-off configuration. The pattern
-that fed the drop figures of run r24 is:
+that fed the drop figures of run r26 (unchanged since r24) is:
 
 =====  =====  =================================  ============
 rail   bumps  centres (um)                       feed points
@@ -188,22 +193,23 @@ sink of both levels, at SS only.
 =========================================  =============  ========  ========  ======
 figure                                     SS             TT        FF        run
 =========================================  =============  ========  ========  ======
-``core_clk``, mean at the port registers   445.9 ps       342.5 ps  284.3 ps  r24
-``ring_clk``, mean at the port registers   188.1 ps       139.8 ps  114.2 ps  r24
-``core_clk``, worst port register off it   54.4 ps        49.7 ps   46.2 ps   r24
-``core_clk``, flat, every sink             444 to 541 ps  not run   not run   r24
-``core_clk``, flat skew                    97 ps          not run   not run   r24
-``ring_clk``, flat, every sink             174 to 212 ps  not run   not run   r24
+``core_clk``, mean at the port registers   441.0 ps       337.2 ps  278.7 ps  r26
+``ring_clk``, mean at the port registers   187.0 ps       138.9 ps  113.4 ps  r26
+``core_clk``, worst port register off it   85.4 ps        76.5 ps   70.0 ps   r26
+``core_clk``, flat, every sink             444 to 573 ps  not run   not run   r26
+``core_clk``, flat skew                    130 ps         not run   not run   r26
+``ring_clk``, flat, every sink             174 to 210 ps  not run   not run   r26
 =========================================  =============  ========  ========  ======
 
 The limits are 600 ps of insertion and 100 ps of skew at SS, flat over both
-levels. Inside a slice the sinks are 480 to 532 ps from the top's clock port at SS
-in the flat analysis (run r24).
+levels. Inside a slice the sinks are 479 to 535 ps from the top's clock port at SS
+in the flat analysis (run r26). The worst port register and the flat skew
+miss their limits (see the open items).
 
 The port budgets count from the mean arrival at the port registers, so the
 integrator balances the controller's clock spine to deliver the clock to the
-controller's stream registers at that same time (445.9 ps after the clock
-reaches ``core_clk`` at SS, run r24). The insertion delay then takes nothing
+controller's stream registers at that same time (441.0 ps after the clock
+reaches ``core_clk`` at SS, run r26). The insertion delay then takes nothing
 from the budgets. The top's Liberty views are written from an SDC with no
 driving cell on ``core_clk`` or ``ring_clk``, as the slice's are, so the
 chip's own clock driver comes in front of the pin in the chip's timing; the
@@ -242,8 +248,8 @@ stay constrained, since the scan multiplexers are held off and the tester
 strobes ``scan_out`` in shift.
 
 In the present database every port meets its budget. The worst input path
-is ``s_axis_tvalid`` to the enable of an ingress beat clock gate, +13.6 ps at
-SS (run r24).
+is ``s_axis_tvalid`` to the enable of an ingress beat clock gate, +1.7 ps at
+SS (run r26).
 
 Resets
 ------
@@ -348,7 +354,7 @@ Power
 
 Power is taken at SS (0.63 V, 100 C) from the final netlists of both levels,
 with extracted parasitics and the testbench's activity (the project's
-power-ratio script, run r24). Full load is random FP32 at the full input
+power-ratio script, run r26). Full load is random FP32 at the full input
 rate. The register-file figures come from the register files' Liberty and
 are estimates.
 
@@ -356,15 +362,16 @@ are estimates.
 run             top's own cells   four slices'       register files    all
                                   cells              (estimate)
 ==============  ================  =================  ================  ================
-idle            1.27 mW           0.79 mW            4.12 mW           6.19 mW
-quarter load    4.60 mW           15.08 mW           31.52 mW          51.20 mW
-full load       11.69 mW          45.25 mW           95.95 mW          152.89 mW
+idle            1.31 mW           0.79 mW            4.12 mW           6.23 mW
+quarter load    4.82 mW           15.08 mW           31.52 mW          51.42 mW
+full load       12.30 mW          45.25 mW           95.95 mW          153.50 mW
 ==============  ================  =================  ================  ================
 
-Standard-cell power at idle is 3.6% of full load and at quarter load 34.6%,
-and for the top's own cells 10.9% and 39.3% (limits 15% and 40%). Signoff's
+Standard-cell power at idle is 3.7% of full load and at quarter load 34.6%,
+and for the top's own cells 10.6% and 39.2% (limits 15% and 40%). Signoff's
 own power check takes the workload run's full-rate stretch (921 to
-1,636 ns), and charges each slice the 31.99 mW of its own run (r23). For
+1,636 ns), and charges each slice the 31.99 mW of its own run (r26), for
+191.3 mW over the block. For
 comparison, the specification's register-file figures (1.4 mW per 128x64
 file and 0.9 mW per 64x64 file at full access) add up to 36.8 mW for the
 block's 32 files.
@@ -375,26 +382,25 @@ IR drop
 The specification allows 3% static drop per rail at 1.25 times full-load
 power, split as 0.5% for the slice and 1.9% for the top at full-load power.
 The slice is analysed from its own M6 pins, and the top from the bumps down
-to the slices' pins, so the two add. The figures are signoff's (runs r23 and
-r24) at full-load power, as the hand-off's IR report (written by
+to the slices' pins, so the two add. The figures are signoff's (run r26) at
+full-load power, as the hand-off's IR report (written by
 ``flow/handoff/ir_report.py``) lists them with the bump pattern and the drop
 maps.
 
 ====  ================  ================  =======  ===========  =====
 rail  slice             top               sum      1.25 x sum   limit
 ====  ================  ================  =======  ===========  =====
-VDD   0.404% (2.54 mV)  1.993% (12.6 mV)  2.397%   2.996%       3%
-VSS   0.463% (2.91 mV)  2.368% (14.9 mV)  2.831%   3.539%       3%
+VDD   0.404% (2.54 mV)  1.505% (9.48 mV)  1.909%   2.386%       3%
+VSS   0.463% (2.91 mV)  1.259% (7.93 mV)  1.722%   2.152%       3%
 ====  ================  ================  =======  ===========  =====
 
-The top's worst nodes are at the east slices' pins, ``u_slice1`` at
-(223.7, 60.6) um on VDD and ``u_slice3`` at (223.7, 176.2) um on VSS. The sum
-takes both levels' worst nodes together, which is an upper bound. The top
-misses its 1.9% share on both rails, and the sum misses 3% on VSS: a chip
-that takes this block as it is must feed it better than the bump pattern
-above, or wait for a grid with wider M7 straps. The register files' power in
-the analysis is what their Liberty and the configurations' per-file figures
-give, so every drop figure is an estimate.
+The top's worst nodes are at ``u_slice0``'s centre line, (56.57, 60.56) um,
+on VDD and at the input-buffer file ``u_input_buffer/gen_pair[1].u_file_high``
+at (119.32, 100.13) um on VSS. The sum takes both levels' worst nodes
+together, which is an upper bound. Both levels meet their shares and the sum
+meets 3% on both rails with 0.61 points to spare on VDD. The register files'
+power in the analysis is what their Liberty and the configurations'
+per-file figures give, so every drop figure is an estimate.
 
 Open items and what was not checked
 -----------------------------------
@@ -407,30 +413,23 @@ Open items and what was not checked
      - state
      - run
    * - release run
-     - the last ``make signoff`` from a clean checkout stopped in the top's
-       detailed route; the top of r24 was built after it on r23's slice, and no
-       clean run has been made since
-     - r23, r24
+     - ``make signoff`` from a clean checkout of commit 7188498 signed off the
+       slice and built the top; release 1.0 is not declared
+     - r26
    * - top sign-off
-     - open: electrical, clocks and ir; every other check passes
-     - r24
+     - open: electrical and clocks; the drop and every other check pass
+     - r26
    * - slew on data pins
-     - 0.559 ns against 0.32 ns at SS on 65 pins (``u_egress``, the dealer and
-       the south-edge input buffers); no repair after detailed route
-     - r24
+     - 0.470 ns against 0.32 ns at SS on 22 pins, worst the input buffer of
+       ``s_axis_tdata[446]``, 165 um from its pin, then dealer and egress nets
+     - r26
    * - clock-pin slew, TT, and port skew
-     - 111.3 ps against 60 ps on 11 pins, and one port register 54.4 ps off the
-       mean against 45.5 ps, both on two leaves of the ingress beat gate 0 whose
-       sinks spread 62 to 84 um
-     - r24
-   * - IR drop at full-load power
-     - top 1.99% VDD and 2.37% VSS against 1.9%; the sum at 1.25 times full
-       load is 3.54% on VSS against 3%
-     - r23, r24
+     - 103.1 ps against 60 ps on 9 pins, and 192 port registers more than
+       45.5 ps off the mean (worst 85.4 ps at SS)
+     - r26
    * - flat timing
-     - hold -2 ps at FF from ``scan_in[16]`` to the first scan flop of
-       ``u_slice1``; setup, insertion and skew pass
-     - r24
+     - core_clk skew 130 ps against 100 ps; slack passes at SS and FF
+     - r26
    * - current density on the grid
      - not judged by signoff and not checked
      - -

@@ -659,19 +659,20 @@ the full input rate (921 to 1,636 ns), where each slice draws 31.99 mW
 =====  ======  ==================================================  ==========
 level  share   static drop, full load                              run
 =====  ======  ==================================================  ==========
-slice  0.5%    0.40% on VDD, 0.46% on VSS                          r23
-top    1.9%    1.99% on VDD, 2.37% on VSS, bumps as sources        r24
-sum    2.4%    2.39% on VDD and 2.83% on VSS, so 2.99% and 3.54%
+slice  0.5%    0.40% on VDD, 0.46% on VSS                          r26
+top    1.9%    1.50% on VDD, 1.26% on VSS, bumps as sources        r26
+sum    2.4%    1.91% on VDD and 1.72% on VSS, so 2.39% and 2.15%
                at 1.25 times full load
 =====  ======  ==================================================  ==========
 
-The slice keeps 0.04 points of its share. The top misses its share on both
-rails, and the sum misses the 3% requirement on VSS. The split was set on
-the whole run's power (85.5 mW in r17, 15.2 mW for a slice in r15); at full
-load the slices draw twice that, and the top's grid carries it from the
-bumps. The top's worst nodes are at the east slices' pins (``u_slice1`` and
-``u_slice3``, x = 223.7 um). The M8 and M9 meshes were widened to 1.9 um
-straps every 6 um (from 1.6 um every 10 um) before r22, and the bump
-pattern was moved in r20. The M7 straps that carry the current down to the
-slices (0.544 um every 10.8 um) were not changed, and they are the next
-candidate, with more bumps over the east slices.
+The slice keeps 0.04 points of its share, the top 0.40 points on VDD and
+0.64 on VSS. The split was set on the whole run's power (85.5 mW in r17,
+15.2 mW for a slice in r15); at full load the slices draw twice that. The
+drop analysis feeds a slice's current into each of its M6 pins at the pin's
+middle, which is the slice's centre line, and with M7 straps every 10.8 um
+that line fell 5 um from the nearest strap on the east slices: the M6 run
+to it gave most of the top's drop (2.37% on VSS in r24). The top's M7
+straps over the slices are therefore every 5.4 um, with a pair on each
+slice's centre line (run r25 traced the cause, r26 signed it off). The
+worst nodes are now at ``u_slice0``'s centre line on VDD and at an
+input-buffer file on VSS.

@@ -36,6 +36,9 @@ r22    nce_top     detailed route, lost         +7.1 (GR)  -           -9.6 GR  
 r23    nce_slice   release run: signoff PASS    +19.29     0           +5.33     0         0    4,159
 r23    nce_top     detailed route, stopped      -          -           +14.5 GR  0         59   -
 r24    nce_top     signoff OPEN                 +13.60     0           +6.72     0         0    3,747
+r25    nce_top     global route trials          -33.5 GR   -           +14.4 GR  0         -    -
+r26    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
+r26    nce_top     release run: signoff OPEN    +1.70      0           +10.27    0         0    3,864
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -67,3 +70,4 @@ Records
    r23_release_run
    r24_top_routed
    r25_top_grid_and_slew_trials
+   r26_release_run

@@ -12,46 +12,44 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.0 is not declared: the release run from a clean
-checkout (`make signoff`, run r23, commit 1843a14) signed off the slice and
-stopped in the top's detailed route, and no clean run has been made since the
-fixes. The slice (`nce_slice`) is signed off: `signoff run
-signoff/nce_slice.toml` ends in SIGNOFF PASS on the slice built in r23
-(27 checks). The top (`nce_top`) is routed clean to GDS (r24, `make
-top-final` on r23's slice), and its sign-off run has every check passing but
-three that stand in `signoff/pending` with their figure and cause: slew on
-65 data pins at SS (electrical), one ingress leaf clock with 111 ps of slew
-at TT and one port register 54 ps off the mean (clocks), and the static drop
-at full-load power, 1.99% on VDD and 2.37% on VSS against 1.9% (ir). The
-project's flat timing misses hold by 2 ps at FF into one slice's first scan
-flop. The RTL is frozen (see the specification, Floorplan). The table gives
-each target with the figure that was measured and the run in `runs/` that
-gave it; r23 is the release run and r24 the top build after it. Bench,
-mutant and coverage figures are those of the sign-off runs named.
+**Status.** Release 1.0 is not declared. The release run from a clean
+checkout (`make signoff`, run r26, commit 7188498) signed off the slice
+(`nce_slice`, SIGNOFF PASS, 28 checks) and built the top (`nce_top`) clean to
+GDS. The top's drop and every slack check pass, and two classes stay open in
+`signoff/pending` with their figure and cause: slew on 22 data pins at SS,
+worst an `s_axis` input buffer 165 um from its pin (electrical, two
+attempts), and port registers up to 85 ps off their mean with 103 ps of
+clock-pin slew on 9 pins at TT (clocks). The run's own verdict was SIGNOFF
+FAIL, only because the pending row for the drop, which now passes, was still
+listed; it is removed. The project's flat timing passes its slack but reads
+130 ps of core_clk skew against 100 ps. The RTL is frozen (see the
+specification, Floorplan). The table gives each target with the figure that
+was measured and the run in `runs/` that gave it; r26 is the release run.
+Bench, mutant and coverage figures are those of the sign-off runs named.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r23 |
-| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r23 |
-| slice sign-off | SIGNOFF PASS | PASS: 27 checks, setup +19.29 ps at SS, hold +5.33 ps at FF | r23 |
-| top sign-off | SIGNOFF PASS | OPEN: electrical, clocks and ir on the pending list; every other check passes | r24 |
-| setup and hold at the top | met at every corner | setup +13.60 ps at SS (func), hold +6.72 ps at FF | r24 |
-| top power | - | 190.6 mW at full load over the block (signoff power, slices at 31.99 mW each) | r24 |
-| cells of the top | 13,000 planned | 18,918 after synthesis (signoff's count, slices aside) | r24 |
-| clock insertion, flat | at most 600 ps at SS | 444 to 541 ps (`make flat-timing`) | r24 |
-| clock skew, flat | at most 100 ps at SS | 97 ps on core_clk, 38 ps on ring_clk | r24 |
-| flat timing slack | met at SS and FF | setup +14 ps at SS; hold -2 ps at FF (one slice scan input) | r24 |
-| cells per slice | 26,000 planned | 27,726 after synthesis, 25,148 in sign-off's count | r23 |
-| slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r23 |
-| top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r24 |
-| SLVT share | at most 25% | 0% at both levels | r24 |
-| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r24 |
-| idle and quarter-load power | 15% and 40% of full load | top 10.9% and 39.3%, slices 1.8% and 33.3%, all 3.6% and 34.6% (`make power-ratio`) | r24 |
-| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r24 |
-| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS; top 1.99% VDD, 2.37% VSS | r23, r24 |
-| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600); shift passes on the final netlists | r24 |
-| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 | r23 |
-| coverage | 90% of lines and branches | signoff coverage passes at both levels | r23, r24 |
+| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26 |
+| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26 |
+| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26 |
+| top sign-off | SIGNOFF PASS | OPEN: electrical and clocks on the pending list; the drop and every other check pass | r26 |
+| setup and hold at the top | met at every corner | setup +1.70 ps at SS (func), hold +10.27 ps at FF | r26 |
+| top power | - | 191.3 mW at full load over the block (signoff power, slices at 31.99 mW each) | r26 |
+| cells of the top | 13,000 planned | 18,918 after synthesis (signoff's count, slices aside) | r26 |
+| clock insertion, flat | at most 600 ps at SS | 444 to 573 ps (`make flat-timing`) | r26 |
+| clock skew, flat | at most 100 ps at SS | 130 ps on core_clk (missed), 35 ps on ring_clk | r26 |
+| flat timing slack | met at SS and FF | setup +2 ps at SS, hold +5 ps at FF, both modes | r26 |
+| cells per slice | 26,000 planned | 27,726 after synthesis, 25,148 in sign-off's count | r26 |
+| slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r26 |
+| top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r26 |
+| SLVT share | at most 25% | 0% at both levels | r26 |
+| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r26 |
+| idle and quarter-load power | 15% and 40% of full load | top 10.6% and 39.2%, slices 1.8% and 33.3%, all 3.7% and 34.6% (`make power-ratio`) | r26 |
+| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r26 |
+| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS; top 1.50% VDD, 1.26% VSS; sum at 1.25 times 2.39% and 2.15% | r26 |
+| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600); shift passes on the final netlists | r26 |
+| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 | r26 |
+| coverage | 90% of lines and branches | signoff coverage passes at both levels | r26 |
 
 ## Using it
 
@@ -75,8 +73,8 @@ on the synthesized top.
 
 `make signoff` builds both levels from a clean checkout to GDS
 (`make slice-final`, the slice's three timing views, `make top-final`, the
-top's views), runs `signoff run --record` on `signoff/nce_slice.toml` and then
-`signoff/nce_top.toml`, and then the project's own target scripts, each of
+top's views), runs `signoff run --record` on `signoff/nce_slice.toml` beside
+the top's build and on `signoff/nce_top.toml` after it, and then the project's own target scripts, each of
 which prints its figure and fails past its limit:
 
 | target | script | what it reads |
