@@ -472,7 +472,7 @@ trunk, port to the slice pins                250 ps     35 ps   202 to 234 ps, 3
 slice, clock pin to its sinks                300 ps     40 ps   243 to 279 ps, 36 ps apart (r13)
 top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 ps above (r17)
 margin                                       50 ps      10 ps
-total                                        600 ps     100 ps  444 to 541 ps, 97 ps (r24)
+total                                        600 ps     100 ps  444 to 573 ps, 130 ps (r26)
 ===========================================  =========  ======  ==================================
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
@@ -486,7 +486,11 @@ sinks span 480 to 532 ps and the top's own 444 to 541 ps, so the top's
 sinks widen the window by 45 ps, 30 ps over their 15 ps, and the skew
 (97 ps) is 3 ps under its limit: the skew margin is spent, by the top's
 leaves, not by the trunk. The latest flat sink (541 ps) is 59 ps under the
-insertion limit. The
+insertion limit. In the release run r26 the slices' sinks span 479 to
+535 ps and the top's own 444 to 573 ps, and the skew (130 ps) misses its
+limit by 30 ps: the split of wide leaves made the latest top leaves later
+still (``u_dealer/gen_slice[1].block[1]``), and the balancing step moves
+whole gate groups, not single leaves. The
 slice's share is checked from its clock pin, with late arrivals at SS and
 no driver on the port, and the flat limits with ``checks/flat_timing.sh`` on
 both routed levels.
