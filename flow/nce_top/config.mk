@@ -143,6 +143,12 @@ export NCE_ECO_HOLD_BLOCK_MARGIN_PS = 8
 # Setup by threshold-flavour swaps, after the hold ECO (setup_swap.tcl),
 # with the same small margin; the final report applies them
 export NCE_ECO_SETUP_MARGIN_PS = 3
+# Slew on extracted parasitics in the same session: detailed route took some
+# long spine nets on M3 at 2.7 times their length (r26), so every pin within
+# 20 ps of the library's 320 ps limit gets a buffer halfway to its driver
+export NCE_SLEW_LIMIT_PS = 320
+export NCE_ECO_SLEW_MARGIN_PS = 20
+export NCE_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report

@@ -13,8 +13,19 @@
 # every net from the global route's guides. A design with no input under the
 # margin passes through unchanged. Setup at SS and hold at FF are reported
 # on a fresh extraction afterwards.
+#
+# The same session repairs slew on the extracted parasitics. Detailed route
+# ran some long nets through the crowded spine on M3 at 2.7 times their
+# length (run r26: the net from the south-edge buffer of s_axis_tdata[446] to
+# its input buffer took 262 um for 95 um apart, 9.4 kOhm, 0.47 ns of slew
+# against 0.32 ns), which no estimate before routing sees. Every pin whose
+# slew is within NCE_ECO_SLEW_MARGIN_PS of its limit gets a buffer
+# (NCE_ECO_SLEW_BUFFER) halfway between its net's driver and it, which takes
+# that pin and the net's other such pins; where the driver's own output is
+# over, the buffer takes the half of the loads that lies furthest from it.
+# Clock nets are left to the clock steps and only listed.
 
-foreach var {RCX_RULES NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
+foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "hold_eco: $var is not set"
@@ -89,7 +100,102 @@ foreach end $eco_ends {
 }
 puts "Hold ECO: [llength $eco_short] inputs to buffer, $eco_skipped left as they are"
 
-if {[llength $eco_short]} {
+# Pins near or over their slew limit, read before any edit: the design's
+# limit is lowered by the margin for the report, and set back afterwards
+set eco_slew_report $::env(REPORTS_DIR)/6_eco_slew.rpt
+set eco_slew_limit $::env(NCE_SLEW_LIMIT_PS)
+set_max_transition [expr {$eco_slew_limit - $::env(NCE_ECO_SLEW_MARGIN_PS)}] [current_design]
+sta::redirect_file_begin $eco_slew_report
+report_check_types -max_slew -violators -digits 2
+sta::redirect_file_end
+set_max_transition $eco_slew_limit [current_design]
+set eco_slew_pins {}
+set eco_slew_file [open $eco_slew_report]
+foreach line [split [read $eco_slew_file] \n] {
+  if {![string match *VIOLATED* $line]} continue
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
+    error "hold_eco: unparsed line in $eco_slew_report: $line"
+  }
+  dict set eco_slew_pins $name $slew
+}
+close $eco_slew_file
+# Violating loads by net; a driver over its limit gives its far half
+set eco_slew_nets {}
+set eco_slew_left 0
+dict for {name slew} $eco_slew_pins {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_ports -quiet $name]
+    if {[llength $pin] == 1} {
+      puts "Slew ECO: port $name at $slew ps is left"
+      incr eco_slew_left
+      continue
+    }
+    error "hold_eco: slew pin $name not found"
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  # The lowered limit is the design's: a slice's or register file's pin keeps
+  # its own Liberty limit, which the lowered one would hide
+  if {[[[$db_pin getInst] getMaster] isBlock]} {
+    puts "Slew ECO: block pin $name at $slew ps is left to its own limit"
+    incr eco_slew_left
+    continue
+  }
+  set net [$db_pin getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [get_property $pin is_clock]} {
+    puts "Slew ECO: clock pin $name at $slew ps is left to the clock steps"
+    incr eco_slew_left
+    continue
+  }
+  if {[$db_pin isOutputSignal]} {
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lassign [$db_pin getAvgXY] found dx dy
+    set keyed [lmap load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      list $load [expr {abs($x - $dx) + abs($y - $dy)}]
+    }]
+    set sorted [lmap item [lsort -real -decreasing -index 1 $keyed] { lindex $item 0 }]
+    set far [lrange $sorted 0 [expr {max(1, [llength $sorted] / 2) - 1}]]
+    foreach load $far { dict set eco_slew_nets [$net getName] [get_full_name $load] $load }
+  } else {
+    dict set eco_slew_nets [$net getName] $name $pin
+  }
+}
+puts "Slew ECO: [dict size $eco_slew_pins] pins within $::env(NCE_ECO_SLEW_MARGIN_PS) ps of the limit,\
+  [dict size $eco_slew_nets] nets to buffer, $eco_slew_left left"
+
+# One buffer per net, halfway between the driver and the pins it takes
+proc eco_slew_buffers {nets cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {net_name iterms} $nets {
+    # iterms: STA pins by name
+    set net [$block findNet $net_name]
+    set driver_xy {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found dx dy; set driver_xy [list $dx $dy] }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      lassign [$bterm getFirstPinLocation] found dx dy
+      set driver_xy [list $dx $dy]
+    }
+    if {$driver_xy eq ""} { error "hold_eco: net $net_name has no driver" }
+    set pins [dict values $iterms]
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins { lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
+    set x [expr {([lindex $driver_xy 0] + $sx / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver_xy 1] + $sy / [llength $pins]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
+      -location [list $x $y] -buffer_name slew_eco_ -net_name slew_eco_net_
+    incr added
+  }
+  return $added
+}
+
+if {[llength $eco_short] || [dict size $eco_slew_nets]} {
   # Filler masters, to place the fill again afterwards
   set fill_masters {}
   foreach inst [$eco_block getInsts] {
@@ -105,7 +211,9 @@ if {[llength $eco_short]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
+  set slew_added [eco_slew_buffers $eco_slew_nets $::env(NCE_ECO_SLEW_BUFFER)]
   set added [nce_buffer_pins $eco_short $eco_buffer hold_eco_]
+  puts "Slew ECO: $slew_added buffers"
 
   # Only the new buffers may move
   set locked {}
