@@ -98,10 +98,11 @@ placement, `make pictures` redraws the placed layouts in `runs/img`, and
 results go to `build/`.
 
 The top's route ECOs run inside `make top-final`, after the fill step
-(`flow/scripts/route_eco.tcl`): a hold ECO on extracted parasitics that puts
-buffers at the pin and routes again (`hold_eco.tcl`, 3 ps margin, 8 ps at
-slice inputs), and threshold-flavour swaps for setup (`setup_swap.tcl`),
-which the final report applies. Both keep the thread count that
+(`flow/scripts/route_eco.tcl`): a hold and slew ECO on extracted parasitics
+that puts buffers at the pin for hold (3 ps margin, 8 ps at slice inputs)
+and a buffer halfway to the driver for every pin within 20 ps of the slew
+limit, then routes again (`hold_eco.tcl`), and threshold-flavour swaps for
+setup (`setup_swap.tcl`), which the final report applies. Both keep the thread count that
 `make signoff` pins for the top (`NUM_CORES=10`, beside the slice's
 sign-off; the slice builds at 8).
 
