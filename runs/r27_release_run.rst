@@ -1,12 +1,15 @@
-r27: the third release run, with slew repaired on extracted parasitics; trials of a clock rebalance after global route
-=====================================================================================================================
+r27: trials of a clock rebalance after global route, slew repair on extracted parasitics, a release run cut off
+===============================================================================================================
 
 **r27** has two parts. The first is a set of four flow trials of the top's
 global-route step, on r26's clock-tree database, which tried to bring the
 clock groups back to their target on the global route's parasitics. None was
-taken into the flow. The second is ``make signoff`` on a fresh clone of
+taken into the flow. The second was ``make signoff`` on a fresh clone of
 commit 30b5541, which adds one change to r26's flow: the route ECO repairs
-slew on the extracted parasitics.
+slew on the extracted parasitics. That run was cut off when its machine
+stopped, during the top's sign-off, and its build folder and logs were lost
+with the machine; none of its figures is used in the records. Run r28
+repeats it from a fresh clone of a later commit with the same flow.
 
 Why the port registers spread
 -----------------------------
