@@ -414,8 +414,10 @@ Open items and what was not checked
      - run
    * - release run
      - ``make signoff`` from a clean checkout of commit 7188498 signed off the
-       slice and built the top; release 1.0 is not declared
-     - r26
+       slice and built the top; release 1.0 is not declared. A later run of
+       commit ea87b98 (with slew repair on extracted parasitics) signed off
+       the slice again and was stopped at the top's detailed route for time
+     - r26, r28
    * - top sign-off
      - open: electrical and clocks; the drop and every other check pass
      - r26

@@ -39,6 +39,9 @@ r24    nce_top     signoff OPEN                 +13.60     0           +6.72    
 r25    nce_top     global route trials          -33.5 GR   -           +14.4 GR  0         -    -
 r26    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
 r26    nce_top     release run: signoff OPEN    +1.70      0           +10.27    0         0    3,864
+r27    nce_top     global route trials          +2.97 GR   -           -         0         -    -
+r28    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
+r28    nce_top     trunk trial, routed          +2.3 GR    -           +21.4 GR  0         0    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -71,3 +74,5 @@ Records
    r24_top_routed
    r25_top_grid_and_slew_trials
    r26_release_run
+   r27_release_run
+   r28_release_run

@@ -22,7 +22,13 @@ attempts), and port registers up to 85 ps off their mean with 103 ps of
 clock-pin slew on 9 pins at TT (clocks). The run's own verdict was SIGNOFF
 FAIL, only because the pending row for the drop, which now passes, was still
 listed; it is removed. The project's flat timing passes its slack but reads
-130 ps of core_clk skew against 100 ps. The RTL is frozen (see the
+130 ps of core_clk skew against 100 ps. Since r26 the route ECO also
+repairs slew on extracted parasitics (r27), which no top sign-off has run
+yet: r27's release run was cut off by a machine stop, and r28's (commit
+ea87b98) signed off the slice again with the same figures and was stopped
+at the top's detailed route for time. A trial of smaller clock-trunk groups
+without dummy loads (r28) improved the port registers' spread and the worst
+clock pin at global route and is recorded, not yet in the flow. The RTL is frozen (see the
 specification, Floorplan). The table gives each target with the figure that
 was measured and the run in `runs/` that gave it; r26 is the release run.
 Bench, mutant and coverage figures are those of the sign-off runs named.
