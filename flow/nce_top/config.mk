@@ -97,10 +97,16 @@ export NCE_CONTROL_REACH_UM = 50
 export NCE_CONTROL_SPAN_UM = 40
 # Leaf clusters of at most 12 sinks within 20 um, since the stock 50 um
 # leaves under the rate loop's gates reached 97 ps of slew at typical (run r17)
+# No dummy loads: r26's worst clock pin at TT (103 ps) sat on a leaf that the
+# tree builder had loaded with a dummy INVx8, and the top held 262 of them
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
-  -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+  -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -dont_use_dummy_load
 export NCE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export NCE_TRUNK_FANOUT = 8
+# Trunk groups of four leaf gates: groups of eight spread over 75 um of the
+# spine, whose far heads saw 77 ps more wire delay when routed than the
+# balancing step's estimate (r27); with four the routed port registers lie
+# within 34.2 ps of their mean at SS against 45.5 (r28 trial)
+export NCE_TRUNK_FANOUT = 4
 export NCE_TOP_DELAY_BUFFERS ?= 4
 export NCE_TOP_DELAY_CELL = BUFx2_ASAP7_75t_L
 export NCE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
@@ -149,6 +155,12 @@ export NCE_ECO_SETUP_MARGIN_PS = 3
 export NCE_SLEW_LIMIT_PS = 320
 export NCE_ECO_SLEW_MARGIN_PS = 20
 export NCE_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
+# Register clock pins over 62 ps at SS (the sign-off limit is 60 ps at TT,
+# which reads about 4% under SS on these leaves) get a buffer halfway to
+# their leaf driver; the routed trial of r28 left three dealer pins at 86 to
+# 105 ps at TT on leaf nets that detailed route took round the spine
+export NCE_ECO_CLOCK_SLEW_PS = 62
+export NCE_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report

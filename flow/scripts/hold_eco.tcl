@@ -25,7 +25,7 @@
 # over, the buffer takes the half of the loads that lies furthest from it.
 # Clock nets are left to the clock steps and only listed.
 
-foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
+foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_CLOCK_SLEW_PS NCE_ECO_CLOCK_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "hold_eco: $var is not set"
@@ -164,6 +164,30 @@ dict for {name slew} $eco_slew_pins {
 puts "Slew ECO: [dict size $eco_slew_pins] pins within $::env(NCE_ECO_SLEW_MARGIN_PS) ps of the limit,\
   [dict size $eco_slew_nets] nets to buffer, $eco_slew_left left"
 
+# Register clock pins over NCE_ECO_CLOCK_SLEW_PS at the slow corner. Detailed
+# route took some short leaf nets of the dealer on M2 and M3 around the
+# crowded spine (trial of run r28: a one-sink leaf 41 um from its BUFx12f
+# driver routed with 2.9 kOhm and 22 fF, 105 ps of slew at TT against
+# 60 ps). Each such net gets one NCE_ECO_CLOCK_BUFFER halfway between its
+# driver and the pins over the limit, as the slew step does for data pins.
+# Pins of slices and register files keep their own Liberty limits.
+set eco_clock_limit $::env(NCE_ECO_CLOCK_SLEW_PS)
+set eco_clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  # Liberty time unit of the kit: ps
+  set slew [get_property $pin slew_max]
+  if {$slew <= $eco_clock_limit} continue
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[[$db_pin getInst] getMaster] isBlock]} {
+    puts "Clock ECO: block pin [get_full_name $pin] at [format %.1f $slew] ps is left to its own limit"
+    continue
+  }
+  set net [$db_pin getNet]
+  puts "Clock ECO: [get_full_name $pin] at [format %.1f $slew] ps on [$net getName]"
+  dict set eco_clock_nets [$net getName] [get_full_name $pin] $pin
+}
+puts "Clock ECO: [dict size $eco_clock_nets] clock nets to buffer"
+
 # One buffer per net, halfway between the driver and the pins it takes
 proc eco_slew_buffers {nets cell} {
   set block [ord::get_db_block]
@@ -195,7 +219,7 @@ proc eco_slew_buffers {nets cell} {
   return $added
 }
 
-if {[llength $eco_short] || [dict size $eco_slew_nets]} {
+if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_nets]} {
   # Filler masters, to place the fill again afterwards
   set fill_masters {}
   foreach inst [$eco_block getInsts] {
@@ -214,6 +238,8 @@ if {[llength $eco_short] || [dict size $eco_slew_nets]} {
   set slew_added [eco_slew_buffers $eco_slew_nets $::env(NCE_ECO_SLEW_BUFFER)]
   set added [nce_buffer_pins $eco_short $eco_buffer hold_eco_]
   puts "Slew ECO: $slew_added buffers"
+  set clock_added [eco_slew_buffers $eco_clock_nets $::env(NCE_ECO_CLOCK_BUFFER)]
+  puts "Clock ECO: $clock_added buffers"
 
   # Only the new buffers may move
   set locked {}
