@@ -18,7 +18,7 @@
 # are swapped. Run r24 ended detailed route at -5.52 ps from s_axis_tvalid
 # to the enable of one ingress beat gate, whose data path was LVT already.
 
-foreach var {NCE_ECO_SETUP_MARGIN_PS RCX_RULES} {
+foreach var {NCE_ECO_SETUP_MARGIN_PS NCE_ECO_PORT_HOLD_MARGIN_PS RCX_RULES} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "setup_swap: $var is not set"
   }
@@ -111,6 +111,60 @@ dict for {name entry} $gates {
   }
   puts "Gate clock: $name, $slowed of [llength $chain] own clock buffers to RVT,\
     enable slack [format %.2f [get_property $enable slack_max]] ps"
+}
+
+# Hold at input ports. The SDC's port budgets count from the register
+# nearest the mean clock arrival, which the flow chose on earlier parasitics
+# and sign-off chooses on the final ones: sign-off read three s_axis inputs
+# at -0.8 ps of hold at FF where this session read +4.7 ps (run r29). Every
+# endpoint whose worst hold path starts at an input port and is under
+# NCE_ECO_PORT_HOLD_MARGIN_PS gets the LVT data cells of that path swapped
+# to their RVT twin, from the endpoint back, one a round, as long as its
+# setup slack stays at NCE_ECO_SETUP_MARGIN_PS; a swap that takes setup
+# under it is undone.
+set port_hold_margin $::env(NCE_ECO_PORT_HOLD_MARGIN_PS)
+set port_hold_done {}
+for {set round 0} {$round < 4} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $port_hold_margin \
+    -group_path_count 2000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} continue
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} continue
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set name [$inst getName]
+      if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      if {[lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+    }
+    lappend short [list $end [get_property $path slack] [lreverse $cells]]
+  }
+  set swapped 0
+  foreach entry $short {
+    lassign $entry end slack cells
+    foreach inst $cells {
+      set cell [[$inst getMaster] getName]
+      if {[dict exists $port_hold_done [$inst getName]] || ![string match *_ASAP7_75t_L $cell]} continue
+      set twin [string range $cell 0 end-1]R
+      if {[$swap_db findMaster $twin] eq "NULL"} continue
+      dict set port_hold_done [$inst getName] 1
+      replace_cell [$inst getName] $twin
+      if {[get_property $end slack_max] < $swap_margin} {
+        replace_cell [$inst getName] $cell
+        puts "Port hold: [get_full_name $end], [$inst getName] kept, setup would fall under $swap_margin ps"
+        continue
+      }
+      lappend swaps [list [$inst getName] $twin]
+      incr swapped
+      break
+    }
+  }
+  puts "Port hold, round $round: [llength $short] endpoints under $port_hold_margin ps, $swapped cells to RVT"
+  if {!$swapped} break
 }
 
 puts "Setup swap after, [llength $swaps] cells swapped:"
