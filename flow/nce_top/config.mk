@@ -149,9 +149,10 @@ export NCE_ECO_HOLD_BLOCK_MARGIN_PS = 8
 # Setup by threshold-flavour swaps, after the hold ECO (setup_swap.tcl),
 # with the same small margin; the final report applies them
 export NCE_ECO_SETUP_MARGIN_PS = 3
-# Hold at input ports by RVT swaps in the same session: sign-off's reference
-# register for the port budgets read hold 5.5 ps worse than the flow's (r29)
-export NCE_ECO_PORT_HOLD_MARGIN_PS = 8
+# Hold at input ports by RVT swaps in the same session, on budgets counted
+# again from the register nearest the mean on extracted parasitics; sign-off
+# read the worst such input 9.2 ps worse than that (r29)
+export NCE_ECO_PORT_HOLD_MARGIN_PS = 12
 # Slew on extracted parasitics in the same session: detailed route took some
 # long spine nets on M3 at 2.7 times their length (r26), so every pin within
 # 20 ps of the library's 320 ps limit gets a buffer halfway to its driver

@@ -114,14 +114,24 @@ dict for {name entry} $gates {
 }
 
 # Hold at input ports. The SDC's port budgets count from the register
-# nearest the mean clock arrival, which the flow chose on earlier parasitics
-# and sign-off chooses on the final ones: sign-off read three s_axis inputs
-# at -0.8 ps of hold at FF where this session read +4.7 ps (run r29). Every
-# endpoint whose worst hold path starts at an input port and is under
-# NCE_ECO_PORT_HOLD_MARGIN_PS gets the LVT data cells of that path swapped
-# to their RVT twin, from the endpoint back, one a round, as long as its
-# setup slack stays at NCE_ECO_SETUP_MARGIN_PS; a swap that takes setup
-# under it is undone.
+# nearest the mean clock arrival, which the SDC chose on placement
+# parasitics and sign-off chooses on the final ones: sign-off read
+# s_axis_tdata[107] at -0.8 ps of hold at FF where this session read
+# +19.0 ps (run r29). The stream inputs' budgets are set again here from the
+# register that is nearest the mean on the extracted parasitics (the same
+# rule), which read the same input at +8.4 ps; the 9 ps left between that and
+# sign-off (its own extraction and its typical corner in the choice) is what
+# NCE_ECO_PORT_HOLD_MARGIN_PS covers. Every endpoint whose worst hold path
+# starts at an input port and is under the margin gets the LVT data cells of
+# that path swapped to their RVT twin, from the endpoint back, one a round,
+# as long as its setup slack stays at NCE_ECO_SETUP_MARGIN_PS; a swap that
+# takes setup under it is undone.
+source /opt/signoff/sdc.tcl
+set port_reference [at_mean_arrival core_clk]
+puts "Port hold: budgets of the stream inputs from [get_full_name [lindex $port_reference end]]"
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}]
+set_input_delay {*}$port_reference -max 410 $stream_inputs
+set_input_delay {*}$port_reference -min 0 $stream_inputs
 set port_hold_margin $::env(NCE_ECO_PORT_HOLD_MARGIN_PS)
 set port_hold_done {}
 for {set round 0} {$round < 4} {incr round} {
