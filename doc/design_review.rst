@@ -144,9 +144,10 @@ Second review
        registers, and the stream registers are held within 30 ps of it.
      - sign-off timing with propagated clocks: the slice's port registers
        are within 16.5 ps of the mean and every slack check passes (run
-       r26); at the top every slack check passes (setup +1.7 ps at the
-       ingress gate enable, run r26), and 192 port registers are more than
-       45.5 ps off the mean, worst 85.4 ps (open, signoff/pending)
+       r26); at the top every slack and clock check passes in the sign-off
+       of run r29 (port registers within 35.9 ps of the mean at SS against
+       45.5 ps); the flat core_clk skew over both levels is 111 ps against
+       100 ps (r29, open in signoff/pending)
    * - S3
      - After a core reset alone, a receiver that was not reset pairs new
        packets with old headers.

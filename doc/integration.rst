@@ -11,13 +11,13 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
-The block is not signed off. In the release run from a clean checkout (run
-r26) the slice passes sign-off, and the top is routed clean to GDS and its
-sign-off ends open on two checks: slew on data pins (electrical) and the
-port registers' clock spread with clock-pin slew on a few leaves (clocks).
-The static drop passes at both levels. They are listed with their figures under Open
-items, and the figures in this document are those of the present databases,
-each with the run that gave it.
+The block is not released. The slice passes sign-off (release run r26,
+again in r28). The top passes sign-off on the database of run r29
+(SIGNOFF PASS, 29 checks), which was routed in a staged run from the placed top
+of r28 and not by a clean ``make signoff``; the project's flat timing misses
+its core_clk skew limit. Both are listed with their figures under Open
+items, and the figures in this document are those of the present
+databases, each with the run that gave it.
 
 Outline and floorplan
 ---------------------
@@ -193,23 +193,23 @@ sink of both levels, at SS only.
 =========================================  =============  ========  ========  ======
 figure                                     SS             TT        FF        run
 =========================================  =============  ========  ========  ======
-``core_clk``, mean at the port registers   441.0 ps       337.2 ps  278.7 ps  r26
-``ring_clk``, mean at the port registers   187.0 ps       138.9 ps  113.4 ps  r26
-``core_clk``, worst port register off it   85.4 ps        76.5 ps   70.0 ps   r26
-``core_clk``, flat, every sink             444 to 573 ps  not run   not run   r26
-``core_clk``, flat skew                    130 ps         not run   not run   r26
-``ring_clk``, flat, every sink             174 to 210 ps  not run   not run   r26
+``core_clk``, mean at the port registers   443.0 ps       340.6 ps  283.8 ps  r29
+``ring_clk``, mean at the port registers   191.5 ps       142.3 ps  116.4 ps  r29
+``core_clk``, worst port register off it   35.9 ps        31.1 ps   31.6 ps   r29
+``core_clk``, flat, every sink             440 to 551 ps  not run   not run   r29
+``core_clk``, flat skew                    111 ps         not run   not run   r29
+``ring_clk``, flat, every sink             177 to 213 ps  not run   not run   r29
 =========================================  =============  ========  ========  ======
 
 The limits are 600 ps of insertion and 100 ps of skew at SS, flat over both
-levels. Inside a slice the sinks are 479 to 535 ps from the top's clock port at SS
-in the flat analysis (run r26). The worst port register and the flat skew
-miss their limits (see the open items).
+levels. Inside a slice the sinks are 480 to 539 ps from the top's clock port at SS
+in the flat analysis (run r29). The worst port register is within its
+limit; the flat skew misses its limit (see the open items).
 
 The port budgets count from the mean arrival at the port registers, so the
 integrator balances the controller's clock spine to deliver the clock to the
-controller's stream registers at that same time (441.0 ps after the clock
-reaches ``core_clk`` at SS, run r26). The insertion delay then takes nothing
+controller's stream registers at that same time (443.0 ps after the clock
+reaches ``core_clk`` at SS, run r29). The insertion delay then takes nothing
 from the budgets. The top's Liberty views are written from an SDC with no
 driving cell on ``core_clk`` or ``ring_clk``, as the slice's are, so the
 chip's own clock driver comes in front of the pin in the chip's timing; the
@@ -415,23 +415,19 @@ Open items and what was not checked
    * - release run
      - ``make signoff`` from a clean checkout of commit 7188498 signed off the
        slice and built the top; release 1.0 is not declared. A later run of
-       commit ea87b98 (with slew repair on extracted parasitics) signed off
-       the slice again and was stopped at the top's detailed route for time
+       commit ea87b98 signed off the slice again and was stopped at the
+       top's detailed route for time. No clean run of the present flow
+       (7337f6d) has been made: it takes more than seven hours here
      - r26, r28
    * - top sign-off
-     - open: electrical and clocks; the drop and every other check pass
-     - r26
-   * - slew on data pins
-     - 0.470 ns against 0.32 ns at SS on 22 pins, worst the input buffer of
-       ``s_axis_tdata[446]``, 165 um from its pin, then dealer and egress nets
-     - r26
-   * - clock-pin slew, TT, and port skew
-     - 103.1 ps against 60 ps on 9 pins, and 192 port registers more than
-       45.5 ps off the mean (worst 85.4 ps at SS)
-     - r26
+     - SIGNOFF PASS, 29 checks on a top routed in a staged run (the r28 trial's
+       clock tree and route, then the committed route ECO and swaps), with
+       the r28 release run's slice
+     - r29
    * - flat timing
-     - core_clk skew 130 ps against 100 ps; slack passes at SS and FF
-     - r26
+     - core_clk skew 111 ps against 100 ps (440 ps at the ingress to 551 ps
+       at the egress header registers); slack passes at SS and FF
+     - r29
    * - current density on the grid
      - not judged by signoff and not checked
      - -

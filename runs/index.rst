@@ -42,6 +42,7 @@ r26    nce_top     release run: signoff OPEN    +1.70      0           +10.27   
 r27    nce_top     global route trials          +2.97 GR   -           -         0         -    -
 r28    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
 r28    nce_top     trunk trial, routed          +2.3 GR    -           +21.4 GR  0         0    -
+r29    nce_top     staged route ECO: PASS       +12.27     0           +1.50     0         0    3,790
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -76,3 +77,4 @@ Records
    r26_release_run
    r27_release_run
    r28_release_run
+   r29_top_trunk_and_clock_eco

@@ -12,49 +12,48 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.0 is not declared. The release run from a clean
-checkout (`make signoff`, run r26, commit 7188498) signed off the slice
-(`nce_slice`, SIGNOFF PASS, 28 checks) and built the top (`nce_top`) clean to
-GDS. The top's drop and every slack check pass, and two classes stay open in
-`signoff/pending` with their figure and cause: slew on 22 data pins at SS,
-worst an `s_axis` input buffer 165 um from its pin (electrical, two
-attempts), and port registers up to 85 ps off their mean with 103 ps of
-clock-pin slew on 9 pins at TT (clocks). The run's own verdict was SIGNOFF
-FAIL, only because the pending row for the drop, which now passes, was still
-listed; it is removed. The project's flat timing passes its slack but reads
-130 ps of core_clk skew against 100 ps. Since r26 the route ECO also
-repairs slew on extracted parasitics (r27), which no top sign-off has run
-yet: r27's release run was cut off by a machine stop, and r28's (commit
-ea87b98) signed off the slice again with the same figures and was stopped
-at the top's detailed route for time. A trial of smaller clock-trunk groups
-without dummy loads (r28) improved the port registers' spread and the worst
-clock pin at global route and is recorded, not yet in the flow. The RTL is frozen (see the
+**Status.** Release 1.0 is not declared. The top (`nce_top`) now signs
+off: run r29 took the committed flow's route ECO (commits cef6dac to
+7337f6d: trunk groups of four leaf gates without dummy loads, slew and
+clock-pin buffers on extracted parasitics, RVT swaps for hold at input
+ports) through a whole `signoff run signoff/nce_top.toml`, which ended
+SIGNOFF PASS, 29 checks. That run is not a clean `make signoff`: its top was
+routed from the placed database of r28's release run in a trial (CTS and
+global route at four threads, detailed route at 14, where `make signoff`
+pins ten), and its slice is the r28 release run's, which signed off (SIGNOFF
+PASS, 28 checks) with r26's figures. A clean `make signoff` would take more than
+seven hours on this machine (estimated from the stage times of r28 and
+r29: the slice 87 min, each of the top's two detailed routes 2 to 2.6 h)
+and has not been run on the present flow. The
+project's flat timing passes its slack but reads 111 ps of core_clk skew
+against 100 ps (`signoff/pending`). The RTL is frozen (see the
 specification, Floorplan). The table gives each target with the figure that
-was measured and the run in `runs/` that gave it; r26 is the release run.
-Bench, mutant and coverage figures are those of the sign-off runs named.
+was measured and the run in `runs/` that gave it; r26 is the last release
+run, r29 the top's sign-off. Bench, mutant and coverage figures are those
+of the sign-off runs named.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26 |
 | header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26 |
 | slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26 |
-| top sign-off | SIGNOFF PASS | OPEN: electrical and clocks on the pending list; the drop and every other check pass | r26 |
-| setup and hold at the top | met at every corner | setup +1.70 ps at SS (func), hold +10.27 ps at FF | r26 |
-| top power | - | 191.3 mW at full load over the block (signoff power, slices at 31.99 mW each) | r26 |
+| top sign-off | SIGNOFF PASS | PASS: 29 checks, on the staged r29 top (not a clean `make signoff`) | r29 |
+| setup and hold at the top | met at every corner | setup +12.27 ps at SS (func, the ingress gate enable from `s_axis_tvalid`), hold +1.50 ps at FF (`s_axis_tdata[116]`) | r29 |
+| top power | - | 190.9 mW at full load over the block (signoff power, slices at 31.99 mW each) | r29 |
 | cells of the top | 13,000 planned | 18,918 after synthesis (signoff's count, slices aside) | r26 |
-| clock insertion, flat | at most 600 ps at SS | 444 to 573 ps (`make flat-timing`) | r26 |
-| clock skew, flat | at most 100 ps at SS | 130 ps on core_clk (missed), 35 ps on ring_clk | r26 |
-| flat timing slack | met at SS and FF | setup +2 ps at SS, hold +5 ps at FF, both modes | r26 |
+| clock insertion, flat | at most 600 ps at SS | 440 to 551 ps (`make flat-timing`) | r29 |
+| clock skew, flat | at most 100 ps at SS | 111 ps on core_clk (missed), 36 ps on ring_clk | r29 |
+| flat timing slack | met at SS and FF | setup +12 ps at SS, hold +0 ps at FF, both modes | r29 |
 | cells per slice | 26,000 planned | 27,726 after synthesis, 25,148 in sign-off's count | r26 |
 | slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r26 |
 | top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r26 |
 | SLVT share | at most 25% | 0% at both levels | r26 |
 | clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r26 |
-| idle and quarter-load power | 15% and 40% of full load | top 10.6% and 39.2%, slices 1.8% and 33.3%, all 3.7% and 34.6% (`make power-ratio`) | r26 |
+| idle and quarter-load power | 15% and 40% of full load | top 10.8% and 39.3%, slices 1.8% and 33.3%, all 3.6% and 34.6% (`make power-ratio`) | r29 |
 | register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r26 |
-| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS; top 1.50% VDD, 1.26% VSS; sum at 1.25 times 2.39% and 2.15% | r26 |
+| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS (r26); top 1.50% VDD, 1.26% VSS; sum at 1.25 times 2.39% and 2.15% (r26) | r26, r29 |
 | scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600); shift passes on the final netlists | r26 |
-| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 | r26 |
+| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 (r26); top 28 of 30 and 17 of 20 (r29) | r26, r29 |
 | coverage | 90% of lines and branches | signoff coverage passes at both levels | r26 |
 
 ## Using it
@@ -107,8 +106,11 @@ The top's route ECOs run inside `make top-final`, after the fill step
 (`flow/scripts/route_eco.tcl`): a hold and slew ECO on extracted parasitics
 that puts buffers at the pin for hold (3 ps margin, 8 ps at slice inputs)
 and a buffer halfway to the driver for every pin within 20 ps of the slew
-limit, then routes again (`hold_eco.tcl`), and threshold-flavour swaps for
-setup (`setup_swap.tcl`), which the final report applies. Both keep the thread count that
+limit and for every register clock pin over 62 ps at SS, then routes again
+(`hold_eco.tcl`), and threshold-flavour swaps (`setup_swap.tcl`), which the
+final report applies: LVT for setup, and RVT for hold on input-port paths
+under 12 ps, with the stream inputs' budgets counted again from the
+register nearest the mean on the extracted parasitics. Both keep the thread count that
 `make signoff` pins for the top (`NUM_CORES=10`, beside the slice's
 sign-off; the slice builds at 8).
 
