@@ -1,13 +1,15 @@
-r29: the trunk trial's routed top read by sign-off, taken into the flow, and the route ECO with a clock-pin step run on it
-========================================================================================================================
+r29: the trunk trial's routed top read by sign-off, taken into the flow, and the route ECO run on it; the top signs off
+=======================================================================================================================
 
-**r29** has three parts: sign-off's clock, slack and electrical checks on
+**r29** has four parts: sign-off's clock, slack and electrical checks on
 the routed top of r28's trunk trial, the two flow changes that followed
-from them (commit cef6dac), and the route ECO and finish of that commit's
-flow on the trial's routed database, with a whole sign-off of the result.
-It is not a release run: ``make signoff`` from a clean checkout takes about
-seven hours on this machine (r28: the slice alone 87 minutes, the top's
-detailed route two hours at 14 threads), which is more than the time this
+from them (commit cef6dac), the route ECO and finish of that commit's flow
+on the trial's routed database with a whole sign-off of the result, and a
+hold step for input ports with the sign-off that passed.
+It is not a release run: ``make signoff`` from a clean checkout would take more
+than seven hours on this machine (estimated from r28: the slice alone 87
+minutes, the top's detailed route two hours at 14 threads, and this run:
+the ECO's second detailed route 2 h 36 min at ten), which is more than the time this
 work had, so a release run started at the session's start was stopped
 after 19 minutes, while it was still building the slice, and the cores
 went to the steps below.
