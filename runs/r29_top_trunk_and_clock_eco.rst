@@ -167,14 +167,15 @@ the same databases::
    PASS  gated_flops (top 4030 of 4050, 99.5%)
    FAIL  flat_timing: core_clk skew 0.111 ns over 0.100 ns (func SS)
    PASS  power_ratio (top 10.8% and 39.3%, slices 1.8% and 33.3%, all 3.6% and 34.6%)
-   PASS  regfile_enables, top_drop_map
+   PASS  regfile_enables, top_drop_map, handoff
 
 Flat timing: setup +12 ps at SS and hold +0 ps at FF in both modes pass;
 core_clk reaches the top's sinks at 440 ps (``u_ingress/write_en``) to
 551 ps (``u_egress/gen_pair[1].head_q[89]``) and the slices' at 480 to
 539 ps, so the skew is 111 ps against 100 (130 ps in r26). ring_clk: 177
-to 213 ps, 36 ps. The hand-off step (``make handoff``) was started last and
-its result is not part of this record.
+to 213 ps, 36 ps. The hand-off step (``make handoff``) passed last (1022 s),
+with every view of both levels written and read back; the driver's count
+was ``10 passed, 1 failed`` (flat_timing).
 
 Against r26 (the last release run's top):
 
