@@ -24,7 +24,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-  top-synth top-floorplan top-place top-cts top-route top-final \
+  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final \
   signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
@@ -114,6 +114,12 @@ handoff:
 	$(PYTHON) flow/handoff/ir_report.py $(HANDOFF_SIGNOFF) $(HANDOFF).partial
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF).partial $(HANDOFF)
+
+# Stage reuse by content: unchanged committed files get back the dates that
+# the last build saw, and a changed file removes the results of the stage
+# that reads it and of every later one
+stamps:
+	$(PYTHON) flow/stamps.py $(BUILD)
 
 # Reference model and test cases
 model-test:
@@ -221,7 +227,10 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call orfs,nce_top) cts
 
-top-route: top-cts
+top-grt: top-cts
+	$(call orfs,nce_top) grt
+
+top-route: top-grt
 	$(call orfs,nce_top) route
 
 top-final: top-route

@@ -25,6 +25,7 @@ top_synth=build/nce_top/results/asap7/nce_top/base/1_2_yosys.v
 
 step model python3 -m unittest discover -s model -p 'test_*.py'
 step cases cases_unchanged
+step stage_stamps python3 -m unittest discover -s tests/stamps
 step unit_coding bash tests/unit/run.sh
 step unit_scaler bash tests/unit/run_scaler.sh
 step four_state bash tests/four_state/run.sh

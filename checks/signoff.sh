@@ -11,8 +11,18 @@ source checks/steps.sh
 slice=build/nce_slice/results/asap7/nce_slice/base
 top=build/nce_top/results/asap7/nce_top/base
 
-# Builds
-step slice_gds make slice-final NUM_CORES=8
+# Stage reuse by content: a build folder left by a stopped run is taken up
+# where its stages still match the committed files (flow/stamps.py)
+if ! python3 flow/stamps.py build > "$logs/stamps.log" 2>&1; then
+  echo "FAIL  stamps, last lines of $logs/stamps.log:"
+  tail -n 15 "$logs/stamps.log" | sed 's/^/    /'
+  exit 1
+fi
+echo "PASS  stamps ($(grep -c 'removing' "$logs/stamps.log") stage results removed)"
+
+# Builds, thread counts pinned: the slice alone on 14 threads, the top on 10
+# up to global route beside the slice's sign-off (four), then on 14
+step slice_gds make slice-final NUM_CORES=14
 # A level's views are written only from its routed database; the abstract's
 # rule would otherwise start a failed route again (r23)
 step slice_views bash -c "test -s $slice/6_final.odb && make slice-abstract"
@@ -22,13 +32,14 @@ step slice_views bash -c "test -s $slice/6_final.odb && make slice-abstract"
 (signoff run signoff/nce_slice.toml -j 4 --record > "$logs/slice_signoff_run.log" 2>&1
  echo $? > "$logs/slice_signoff_run.status") &
 slice_signoff=$!
-step top_gds make top-final NUM_CORES=10
+step top_grt make top-grt NUM_CORES=10
+wait $slice_signoff
+step top_gds make top-final NUM_CORES=14
 step top_views bash -c "test -s $top/6_final.odb && make top-abstract"
 step slice_picture make slice-routed-picture
 step top_picture make top-routed-picture
 
 # Sign-off; a verdict of OPEN (failures all on the pending list) passes here
-wait $slice_signoff
 step slice_signoff bash -c "cat $logs/slice_signoff_run.log && exit \$(cat $logs/slice_signoff_run.status)"
 step top_signoff signoff run signoff/nce_top.toml -j 8 --record
 

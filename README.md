@@ -110,9 +110,22 @@ limit and for every register clock pin over 62 ps at SS, then routes again
 (`hold_eco.tcl`), and threshold-flavour swaps (`setup_swap.tcl`), which the
 final report applies: LVT for setup, and RVT for hold on input-port paths
 under 12 ps, with the stream inputs' budgets counted again from the
-register nearest the mean on the extracted parasitics. Both keep the thread count that
-`make signoff` pins for the top (`NUM_CORES=10`, beside the slice's
-sign-off; the slice builds at 8).
+register nearest the mean on the extracted parasitics. `make signoff` pins
+the thread counts: the slice builds alone at 14, the top at 10 up to global
+route (beside the slice's sign-off at four) and at 14 from detailed route on,
+the route ECOs included.
+
+Stages are reused by content, not by date. `flow/stamps.py`, the first step
+of `make signoff` (also `make stamps`), keeps in `build/source_stamps.json`
+the hash and date of every committed file as the last build saw them. On a
+fresh checkout beside a kept build folder it gives unchanged files their old
+dates back, and for each changed file removes the results of the first stage
+that reads it (from the level's `config.mk`: hook scripts, the scripts they
+run, `NCE_*` variables and the flow's own variables by stage) and of every
+later stage, so that a stopped run is taken up where its stages still match
+and a changed route ECO script restarts the top at its ECO.
+`tests/stamps` checks the stage choice on a copy of the repository and that a
+broken stamp file stops it.
 
 ## Hand-off views
 
