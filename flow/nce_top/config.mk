@@ -165,6 +165,30 @@ export NCE_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 # 105 ps at TT on leaf nets that detailed route took round the spine
 export NCE_ECO_CLOCK_SLEW_PS = 62
 export NCE_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Flat core_clk skew in the same session (clock_skew_eco.tcl): the top's
+# sinks go into the window between the slices' latest sink less the 100 ps
+# limit, with 15 ps kept, and that latest sink. The slices' sinks lie 272 to
+# 315 ps after their clock pin at SS (flat timing of r29 on the slice of
+# r28). Flat timing of r29 read the top's sinks at 440 to 551 ps against the
+# slices' 480 to 539: the early end on the short branch of the
+# trunk-register tree, the late end 14 registers below two leaf buffers of
+# the egress head gate, 67 ps of wire delay from their driver. A dry run on
+# that top, judged on global-route parasitics before and after, moved those
+# registers 39 ps earlier at SS (37 at FF) for a buffer halfway along such a
+# wire, so 0.7 of a wire's delay bounds what its sinks gain.
+export NCE_FLAT_SKEW_LIMIT_PS = 100
+export NCE_ECO_SKEW_MARGIN_PS = 15
+# Hold kept, beyond the loss that the step reckons, at the sinks that it
+# delays and at the outside ends of paths that a split net's registers
+# launch. With 8 ps the dry run read the worst register-to-register hold
+# at FF at 6.6 ps after its 107 buffers, against 12.0 ps before (both on
+# global-route parasitics)
+export NCE_ECO_SKEW_HOLD_MARGIN_PS = 8
+export NCE_ECO_SLICE_SINK_MIN_PS = 272
+export NCE_ECO_SLICE_SINK_MAX_PS = 315
+export NCE_ECO_CLOCK_WIRE_PS = 30
+export NCE_ECO_CLOCK_WIRE_GAIN = 0.7
+export NCE_ECO_CLOCK_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report

@@ -24,6 +24,11 @@
 # that pin and the net's other such pins; where the driver's own output is
 # over, the buffer takes the half of the loads that lies furthest from it.
 # Clock nets are left to the clock steps and only listed.
+#
+# The same session moves the top's core_clk sinks into the window that flat
+# timing's skew limit leaves beside the slices' sinks (clock_skew_eco.tcl):
+# delay buffers in front of early leaf drivers, and a buffer halfway along
+# long clock wires above late sinks.
 
 foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_CLOCK_SLEW_PS NCE_ECO_CLOCK_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
@@ -219,7 +224,13 @@ proc eco_slew_buffers {nets cell} {
   return $added
 }
 
-if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_nets]} {
+# Flat clock skew, read before any edit as well (clock_skew_eco.tcl)
+source [file join [file dirname [info script]] clock_skew_eco.tcl]
+set eco_skew_plan [skew_eco_plan]
+set eco_skew_count [expr {[llength [dict get $eco_skew_plan early]] + [dict size [dict get $eco_skew_plan late]]}]
+puts "Skew ECO: [llength [dict get $eco_skew_plan early]] early leaf drivers, [dict size [dict get $eco_skew_plan late]] clock nets to split"
+
+if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_nets] || $eco_skew_count} {
   # Filler masters, to place the fill again afterwards
   set fill_masters {}
   foreach inst [$eco_block getInsts] {
@@ -235,11 +246,23 @@ if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
+  # The placer's grid is set up with every cell locked, before the first
+  # insertion: a buffer in front of a single pin is legalised at once, and
+  # without that grid the placer stopped on a floating-point exception
+  # (dry run on the routed top of r29)
+  set held {}
+  foreach inst [$eco_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held $inst }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
   set slew_added [eco_slew_buffers $eco_slew_nets $::env(NCE_ECO_SLEW_BUFFER)]
   set added [nce_buffer_pins $eco_short $eco_buffer hold_eco_]
   puts "Slew ECO: $slew_added buffers"
   set clock_added [eco_slew_buffers $eco_clock_nets $::env(NCE_ECO_CLOCK_BUFFER)]
   puts "Clock ECO: $clock_added buffers"
+  set skew_added [skew_eco_apply $eco_skew_plan]
+  puts "Skew ECO: $skew_added buffers"
 
   # Only the new buffers may move
   set locked {}

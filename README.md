@@ -110,7 +110,13 @@ limit and for every register clock pin over 62 ps at SS, then routes again
 (`hold_eco.tcl`), and threshold-flavour swaps (`setup_swap.tcl`), which the
 final report applies: LVT for setup, and RVT for hold on input-port paths
 under 12 ps, with the stream inputs' budgets counted again from the
-register nearest the mean on the extracted parasitics. `make signoff` pins
+register nearest the mean on the extracted parasitics. The same hold ECO
+session moves the top's core_clk sinks into the window that the flat skew
+limit leaves beside the slices' sinks (`clock_skew_eco.tcl`): a balancing
+buffer after each early leaf driver, and a buffer halfway along each long
+clock wire above late sinks, with the hold step's buffers at the outside
+ends of the paths that those registers then launch too early. It has run
+only as a dry run on the r29 top (run r30), not yet in a routed database. `make signoff` pins
 the thread counts: the slice builds alone at 14, the top at 10 up to global
 route (beside the slice's sign-off at four) and at 14 from detailed route on,
 the route ECOs included.
