@@ -33,13 +33,21 @@ step slice_views bash -c "test -s $slice/6_final.odb && make slice-abstract"
  echo $? > "$logs/slice_signoff_run.status") &
 slice_signoff=$!
 step top_grt make top-grt NUM_CORES=10
-wait $slice_signoff
+# The top's first detailed route waits for the slice's sign-off. A run that
+# takes up a build folder with the top already routed goes on beside it:
+# the slice's sign-off then takes four threads more than the machine has
+# for about 45 minutes, which costs time; the slice's sign-off figures came
+# out the same at 8 and at 14 threads (r26, r30)
+if [[ ! -s $top/5_route.odb ]]; then
+  wait $slice_signoff
+fi
 step top_gds make top-final NUM_CORES=14
 step top_views bash -c "test -s $top/6_final.odb && make top-abstract"
 step slice_picture make slice-routed-picture
 step top_picture make top-routed-picture
 
 # Sign-off; a verdict of OPEN (failures all on the pending list) passes here
+wait $slice_signoff
 step slice_signoff bash -c "cat $logs/slice_signoff_run.log && exit \$(cat $logs/slice_signoff_run.status)"
 step top_signoff signoff run signoff/nce_top.toml -j 8 --record
 
