@@ -43,6 +43,8 @@ r27    nce_top     global route trials          +2.97 GR   -           -        
 r28    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
 r28    nce_top     trunk trial, routed          +2.3 GR    -           +21.4 GR  0         0    -
 r29    nce_top     staged route ECO: PASS       +12.27     0           +1.50     0         0    3,790
+r30    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
+r30    nce_top     release run, routed          -          -           +21.4 GR  0         -    -
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -78,3 +80,4 @@ Records
    r27_release_run
    r28_release_run
    r29_top_trunk_and_clock_eco
+   r30_release_run_and_skew_step

@@ -12,31 +12,30 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.0 is not declared. The top (`nce_top`) now signs
-off: run r29 took the committed flow's route ECO (commits cef6dac to
-7337f6d: trunk groups of four leaf gates without dummy loads, slew and
-clock-pin buffers on extracted parasitics, RVT swaps for hold at input
-ports) through a whole `signoff run signoff/nce_top.toml`, which ended
-SIGNOFF PASS, 29 checks. That run is not a clean `make signoff`: its top was
-routed from the placed database of r28's release run in a trial (CTS and
-global route at four threads, detailed route at 14, where `make signoff`
-pins ten), and its slice is the r28 release run's, which signed off (SIGNOFF
-PASS, 28 checks) with r26's figures. A clean `make signoff` would take more than
-seven hours on this machine (estimated from the stage times of r28 and
-r29: the slice 87 min, each of the top's two detailed routes 2 to 2.6 h)
-and has not been run on the present flow. The
-project's flat timing passes its slack but reads 111 ps of core_clk skew
-against 100 ps (`signoff/pending`). The RTL is frozen (see the
-specification, Floorplan). The table gives each target with the figure that
-was measured and the run in `runs/` that gave it; r26 is the last release
-run, r29 the top's sign-off. Bench, mutant and coverage figures are those
-of the sign-off runs named.
+**Status.** Release 1.0 is not declared. The top (`nce_top`) signs off
+on the staged run r29 (SIGNOFF PASS, 29 checks): the committed route ECO
+run on the routed top of r28's trunk trial, whose clock tree and first
+route ran at other thread counts than `make signoff` pins. A clean
+`make signoff` takes longer than one working session here, so stages are
+now reused by content (`flow/stamps.py`), and run r30, `make signoff` of
+1ee84ac from an empty build folder, built and signed off the slice (SIGNOFF
+PASS, 28 checks, r26's figures) and took the top through global route and
+its first detailed route, and was stopped in its route ECO so that this
+work could land; a later `make signoff` takes it up from the ECO. The project's flat timing passes its
+slack but reads 111 ps of core_clk skew against 100 ps on r29
+(`signoff/pending`); a skew step in the route ECO (r30), estimated by a
+dry run at 88.7 ps, has not yet been through a routed top. The RTL is
+frozen (see the specification, Floorplan). The table gives each target
+with the figure that was measured and the run in `runs/` that gave it; r26
+is the last release run to reach sign-off at both levels, r29 the top's
+sign-off, r30 the release run under way. Bench, mutant and coverage figures
+are those of the sign-off runs named.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26 |
 | header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26 |
-| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26 |
+| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26, r30 |
 | top sign-off | SIGNOFF PASS | PASS: 29 checks, on the staged r29 top (not a clean `make signoff`) | r29 |
 | setup and hold at the top | met at every corner | setup +12.27 ps at SS (func, the ingress gate enable from `s_axis_tvalid`), hold +1.50 ps at FF (`s_axis_tdata[116]`) | r29 |
 | top power | - | 190.9 mW at full load over the block (signoff power, slices at 31.99 mW each) | r29 |
