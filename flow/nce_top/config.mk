@@ -193,3 +193,7 @@ export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/top_final_report.tcl
+# Slew swaps after the setup swaps (slew_swap.tcl): every pin within 10 ps
+# of the slew limit at SS has its driver swapped to LVT (r31: an output
+# port's buffer at 361 ps after the route ECO, 294 ps as LVT)
+export NCE_FINAL_SLEW_MARGIN_PS = 10
