@@ -210,8 +210,26 @@ def main(argv):
                     print(f"stamps: removing {level} {name}")
                     if not dry:
                         os.remove(os.path.join(results, name))
+            # The flow's final report has its log for its target, which
+            # would stay newer than the kept fill stage (run r31: the GDS
+            # merge then found no final DEF)
+            if STAGES.index(stage) <= STAGES.index("final"):
+                log = os.path.join(build, level, "logs", "asap7", level, "base", "6_report.log")
+                if os.path.exists(log):
+                    print(f"stamps: removing {level} log 6_report.log")
+                    if not dry:
+                        os.remove(log)
     else:
         print(f"stamps: no {stamp_file}, every stage is judged by date")
+    # A final report's log with no final database left is stale as well (a
+    # run stopped between the two, or results removed before this rule)
+    for level in LEVELS:
+        log = os.path.join(build, level, "logs", "asap7", level, "base", "6_report.log")
+        final = os.path.join(build, level, "results", "asap7", level, "base", "6_final.odb")
+        if os.path.exists(log) and not os.path.exists(final):
+            print(f"stamps: removing {level} log 6_report.log, which has no 6_final.odb")
+            if not dry:
+                os.remove(log)
 
     if dry:
         return

@@ -45,6 +45,8 @@ class StampsTest(unittest.TestCase):
             os.makedirs(d)
             for n in names:
                 open(os.path.join(d, n), "w").close()
+            os.makedirs(self.logs(level))
+            open(os.path.join(self.logs(level), "6_report.log"), "w").close()
         self.run_stamps()
 
     def tearDown(self):
@@ -52,6 +54,9 @@ class StampsTest(unittest.TestCase):
 
     def results(self, level):
         return os.path.join(self.build, level, "results", "asap7", level, "base")
+
+    def logs(self, level):
+        return os.path.join(self.build, level, "logs", "asap7", level, "base")
 
     def run_stamps(self, check=True):
         return subprocess.run([sys.executable, os.path.join(self.repo, "flow", "stamps.py"), self.build],
@@ -76,6 +81,26 @@ class StampsTest(unittest.TestCase):
         self.assertEqual(os.stat(p).st_mtime_ns, stamped)
         self.assertEqual(self.left("nce_top"), sorted(RESULTS["nce_top"]))
         self.assertEqual(self.left("nce_slice"), sorted(RESULTS["nce_slice"]))
+
+    def test_final_report_hook_restarts_the_top_at_its_final_report(self):
+        # The final report's target is its log: it goes with the results,
+        # and the fill stage's results stay
+        self.edit("flow/scripts/top_final_report.tcl", "# Setup swaps", "# Setup swaps,")
+        self.run_stamps()
+        left = self.left("nce_top")
+        self.assertIn("6_1_fill.odb", left)
+        self.assertIn("6_1_swaps.tcl", left)
+        self.assertNotIn("6_final.odb", left)
+        self.assertNotIn("nce_top.lef", left)
+        self.assertFalse(os.path.exists(os.path.join(self.logs("nce_top"), "6_report.log")))
+        self.assertTrue(os.path.exists(os.path.join(self.logs("nce_slice"), "6_report.log")))
+
+    def test_final_report_log_without_final_database_goes(self):
+        os.remove(os.path.join(self.results("nce_top"), "6_final.odb"))
+        self.run_stamps()
+        self.assertFalse(os.path.exists(os.path.join(self.logs("nce_top"), "6_report.log")))
+        self.assertTrue(os.path.exists(os.path.join(self.logs("nce_slice"), "6_report.log")))
+        self.assertIn("6_1_fill.odb", self.left("nce_top"))
 
     def test_route_eco_script_restarts_the_top_at_its_eco(self):
         self.edit("flow/scripts/hold_eco.tcl", "# Hold ECO", "# Hold ECO, edited")
