@@ -146,10 +146,10 @@ Second review
        are within 16.5 ps of the mean and every slack check passes (run
        r26); at the top every slack and clock check passes in the sign-off
        of run r29 (port registers within 35.9 ps of the mean at SS against
-       45.5 ps); the flat core_clk skew over both levels is 111 ps against
-       100 ps (r29, open in signoff/pending); the route ECO's skew step
-       (r30) is estimated by a dry run to bring it to 88.7 ps and has not
-       been through a routed database
+       45.5 ps); the flat core_clk skew over both levels was 111 ps against
+       100 ps (r29); with the route ECO's skew step it is 97 ps, and every
+       sign-off and flat timing check of the top passes in the release run
+       (r31: port registers within 34.4 ps of the mean at SS)
    * - S3
      - After a core reset alone, a receiver that was not reset pairs new
        packets with old headers.

@@ -11,12 +11,11 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
-The block is not released. The slice passes sign-off (release run r26,
-again in r28). The top passes sign-off on the database of run r29
-(SIGNOFF PASS, 29 checks), which was routed in a staged run from the placed top
-of r28 and not by a clean ``make signoff``; the project's flat timing misses
-its core_clk skew limit. Both are listed with their figures under Open
-items, and the figures in this document are those of the present
+Release 1.0. ``make signoff`` from an empty build folder (run r31, figures
+of commit d69c568) signs off the slice (SIGNOFF PASS, 28 checks) and the top
+(SIGNOFF PASS, 29 checks), and the project's own scripts pass, flat timing
+among them. What was not checked, and what rests on estimates, is listed
+under Open items. The figures in this document are those of the present
 databases, each with the run that gave it.
 
 Outline and floorplan
@@ -193,23 +192,23 @@ sink of both levels, at SS only.
 =========================================  =============  ========  ========  ======
 figure                                     SS             TT        FF        run
 =========================================  =============  ========  ========  ======
-``core_clk``, mean at the port registers   443.0 ps       340.6 ps  283.8 ps  r29
-``ring_clk``, mean at the port registers   191.5 ps       142.3 ps  116.4 ps  r29
-``core_clk``, worst port register off it   35.9 ps        31.1 ps   31.6 ps   r29
-``core_clk``, flat, every sink             440 to 551 ps  not run   not run   r29
-``core_clk``, flat skew                    111 ps         not run   not run   r29
-``ring_clk``, flat, every sink             177 to 213 ps  not run   not run   r29
+``core_clk``, mean at the port registers   443.4 ps       340.6 ps  283.5 ps  r31
+``ring_clk``, mean at the port registers   187.4 ps       139.4 ps  113.9 ps  r31
+``core_clk``, worst port register off it   34.4 ps        30.6 ps   31.4 ps   r31
+``core_clk``, flat, every sink             440 to 537 ps  not run   not run   r31
+``core_clk``, flat skew                    97 ps          not run   not run   r31
+``ring_clk``, flat, every sink             175 to 208 ps  not run   not run   r31
 =========================================  =============  ========  ========  ======
 
 The limits are 600 ps of insertion and 100 ps of skew at SS, flat over both
-levels. Inside a slice the sinks are 480 to 539 ps from the top's clock port at SS
-in the flat analysis (run r29). The worst port register is within its
-limit; the flat skew misses its limit (see the open items).
+levels. Inside a slice the sinks are 480 to 537 ps from the top's clock port at SS
+in the flat analysis (run r31). The worst port register and the flat skew
+are within their limits, the skew by 3 ps.
 
 The port budgets count from the mean arrival at the port registers, so the
 integrator balances the controller's clock spine to deliver the clock to the
-controller's stream registers at that same time (443.0 ps after the clock
-reaches ``core_clk`` at SS, run r29). The insertion delay then takes nothing
+controller's stream registers at that same time (443.4 ps after the clock
+reaches ``core_clk`` at SS, run r31). The insertion delay then takes nothing
 from the budgets. The top's Liberty views are written from an SDC with no
 driving cell on ``core_clk`` or ``ring_clk``, as the slice's are, so the
 chip's own clock driver comes in front of the pin in the chip's timing; the
@@ -413,21 +412,21 @@ Open items and what was not checked
      - state
      - run
    * - release run
-     - ``make signoff`` from a clean checkout of commit 7188498 signed off the
-       slice and built the top; release 1.0 is not declared. A later run of
-       commit ea87b98 signed off the slice again and was stopped at the
-       top's detailed route for time. No clean run of the present flow
-       (7337f6d) has been made: it takes more than seven hours here
-     - r26, r28
-   * - top sign-off
-     - SIGNOFF PASS, 29 checks on a top routed in a staged run (the r28 trial's
-       clock tree and route, then the committed route ECO and swaps), with
-       the r28 release run's slice
-     - r29
-   * - flat timing
-     - core_clk skew 111 ps against 100 ps (440 ps at the ingress to 551 ps
-       at the egress header registers); slack passes at SS and FF
-     - r29
+     - ``make signoff`` from an empty build folder: both levels SIGNOFF PASS
+       and every project script passes; the run began at 9b16a70 and was
+       taken up at the top's final report after ee5d46b (slew swaps) and
+       d69c568 (stage stamps), its earlier stages kept by content
+     - r31
+   * - top hold margins
+     - hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``), +0 ps in
+       flat timing (``scan_in[17]`` into ``u_slice1``, no endpoint under
+       zero); flat core_clk skew 97 ps against 100 ps
+     - r31
+   * - ``scan_out[23]`` output buffer
+     - placed 115 um from its port; its slew (361 ps as RVT against
+       320 ps) is met by an LVT swap in the final report (294 ps), not by
+       placement
+     - r31
    * - current density on the grid
      - not judged by signoff and not checked
      - -

@@ -472,7 +472,7 @@ trunk, port to the slice pins                250 ps     35 ps   202 to 234 ps, 3
 slice, clock pin to its sinks                300 ps     40 ps   243 to 279 ps, 36 ps apart (r13)
 top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 ps above (r17)
 margin                                       50 ps      10 ps
-total                                        600 ps     100 ps  440 to 551 ps, 111 ps (r29)
+total                                        600 ps     100 ps  440 to 537 ps, 97 ps (r31)
 ===========================================  =========  ======  ==================================
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
@@ -493,7 +493,13 @@ still (``u_dealer/gen_slice[1].block[1]``), and the balancing step moves
 whole gate groups, not single leaves. With trunk groups of four leaf
 gates (run r29) the slices' sinks span 480 to 539 ps and the top's own 440
 to 551 ps (``u_egress/gen_pair[1].head_q[89]``), and the skew is 111 ps,
-11 ps over. The
+11 ps over. The route ECO's skew step (a balancing buffer after each early
+leaf driver and a buffer halfway along each long clock wire above late
+sinks) brought the top's own sinks to 440 to 530 ps in the release run r31,
+with the slices' at 480 to 537 ps, and the skew to 97 ps, 3 ps under the
+limit: the top's sinks still widen the slices' window by 40 ps at its early
+end (``u_ingress/write_en``, which the step left in place), and the skew
+margin stays spent. The
 slice's share is checked from its clock pin, with late arrivals at SS and
 no driver on the port, and the flat limits with ``checks/flat_timing.sh`` on
 both routed levels.

@@ -45,6 +45,8 @@ r28    nce_top     trunk trial, routed          +2.3 GR    -           +21.4 GR 
 r29    nce_top     staged route ECO: PASS       +12.27     0           +1.50     0         0    3,790
 r30    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
 r30    nce_top     release run, routed          -          -           +21.4 GR  0         -    -
+r31    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
+r31    nce_top     release run: signoff PASS    +4.22      0           +0.79     0         0    3,797
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -81,3 +83,4 @@ Records
    r28_release_run
    r29_top_trunk_and_clock_eco
    r30_release_run_and_skew_step
+   r31_release_run

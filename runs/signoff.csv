@@ -25,16 +25,16 @@ nce_top,bench_idle_start_ns,921
 nce_top,bench_load_end_ns,1636
 nce_top,bench_load_start_ns,921
 nce_top,bench_samples_per_cycle,16
-nce_top,cell_area_um2,3789.53
+nce_top,cell_area_um2,3797.32
 nce_top,core_area_um2,63947.9
 nce_top,die_area_um2,65050.1
 nce_top,excepted_endpoints,576
 nce_top,exceptions,15
-nce_top,hold_slack_ns,0.001498
+nce_top,hold_slack_ns,0.000787
 nce_top,max_delays_ns,0.909
 nce_top,period_ns,0.909
-nce_top,power_mw,190.924
-nce_top,setup_slack_ns,0.012273
+nce_top,power_mw,190.962
+nce_top,setup_slack_ns,0.004218
 nce_top,synth_cells,18918
 nce_top,timed_endpoints,21534
-nce_top,wire_length_um,375917
+nce_top,wire_length_um,375998

@@ -12,47 +12,47 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.0 is not declared. The top (`nce_top`) signs off
-on the staged run r29 (SIGNOFF PASS, 29 checks): the committed route ECO
-run on the routed top of r28's trunk trial, whose clock tree and first
-route ran at other thread counts than `make signoff` pins. A clean
-`make signoff` takes longer than one working session here, so stages are
-now reused by content (`flow/stamps.py`), and run r30, `make signoff` of
-1ee84ac from an empty build folder, built and signed off the slice (SIGNOFF
-PASS, 28 checks, r26's figures) and took the top through global route and
-its first detailed route, and was stopped in its route ECO so that this
-work could land; a later `make signoff` takes it up from the ECO. The project's flat timing passes its
-slack but reads 111 ps of core_clk skew against 100 ps on r29
-(`signoff/pending`); a skew step in the route ECO (r30), estimated by a
-dry run at 88.7 ps, has not yet been through a routed top. The RTL is
-frozen (see the specification, Floorplan). The table gives each target
-with the figure that was measured and the run in `runs/` that gave it; r26
-is the last release run to reach sign-off at both levels, r29 the top's
-sign-off, r30 the release run under way. Bench, mutant and coverage figures
-are those of the sign-off runs named.
+**Status.** Release 1.0. `make signoff` from an empty build folder
+(run r31) gives SIGNOFF PASS at both levels, `nce_slice` with 28 checks and
+`nce_top` with 29, and every project script passes, flat timing's 100 ps
+clock skew limit among them (97 ps on core_clk). The figures come from
+commit d69c568: the run started from 9b16a70 and was taken up twice at the
+top's final report (the stamps kept every earlier stage, whose inputs did
+not change): after the top's first sign-off failed on one output buffer's
+slew, which the final report's slew swaps (ee5d46b) now mend, and after a
+stamps fix (d69c568). Nothing is open in `signoff/pending`. Known
+weaknesses, listed in run r31: the buffer of `scan_out[23]` stands 115 um
+from its port and is mended by an LVT swap, not by placement; the top's
+hold at FF is +0.79 ps and flat timing's +0 ps; the flat skew is 3 ps
+under its limit, and its early end was not moved by the route ECO's skew
+step. The RTL is frozen (see the specification, Floorplan). The table
+gives each target with the figure that was measured and the run in `runs/`
+that gave it; bench, mutant and coverage figures are those of the sign-off
+runs named. The hand-off views are built by `make handoff` (the last step
+of `make signoff`) into `build/handoff`, from the routed databases.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26 |
-| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26 |
-| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26, r30 |
-| top sign-off | SIGNOFF PASS | PASS: 29 checks, on the staged r29 top (not a clean `make signoff`) | r29 |
-| setup and hold at the top | met at every corner | setup +12.27 ps at SS (func, the ingress gate enable from `s_axis_tvalid`), hold +1.50 ps at FF (`s_axis_tdata[116]`) | r29 |
-| top power | - | 190.9 mW at full load over the block (signoff power, slices at 31.99 mW each) | r29 |
-| cells of the top | 13,000 planned | 18,918 after synthesis (signoff's count, slices aside) | r26 |
-| clock insertion, flat | at most 600 ps at SS | 440 to 551 ps (`make flat-timing`) | r29 |
-| clock skew, flat | at most 100 ps at SS | 111 ps on core_clk (missed), 36 ps on ring_clk | r29 |
-| flat timing slack | met at SS and FF | setup +12 ps at SS, hold +0 ps at FF, both modes | r29 |
-| cells per slice | 26,000 planned | 27,726 after synthesis, 25,148 in sign-off's count | r26 |
+| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26, r31 |
+| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26, r31 |
+| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26, r30, r31 |
+| top sign-off | SIGNOFF PASS | PASS: 29 checks, from `make signoff` of an empty build folder | r31 |
+| setup and hold at the top | met at every corner | setup +4.22 ps at SS (func, `u_rate_loop/chosen_q[0]` to `step_value[3]`), hold +0.79 ps at FF (`s_axis_tdata[116]`) | r31 |
+| top power | - | 191.0 mW at full load over the block (signoff power, slices at 31.99 mW each) | r31 |
+| cells of the top | 13,000 planned | 18,918 after synthesis (signoff's count, slices aside) | r26, r31 |
+| clock insertion, flat | at most 600 ps at SS | 440 to 537 ps (`make flat-timing`) | r31 |
+| clock skew, flat | at most 100 ps at SS | 97 ps on core_clk, 33 ps on ring_clk | r31 |
+| flat timing slack | met at SS and FF | setup +4 ps at SS, hold +0 ps at FF (no endpoint under zero), both modes | r31 |
+| cells per slice | 26,000 planned | 27,726 after synthesis, 25,148 in sign-off's count | r26, r31 |
 | slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r26 |
 | top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r26 |
-| SLVT share | at most 25% | 0% at both levels | r26 |
-| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r26 |
-| idle and quarter-load power | 15% and 40% of full load | top 10.8% and 39.3%, slices 1.8% and 33.3%, all 3.6% and 34.6% (`make power-ratio`) | r29 |
-| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r26 |
-| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS (r26); top 1.50% VDD, 1.26% VSS; sum at 1.25 times 2.39% and 2.15% (r26) | r26, r29 |
-| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600); shift passes on the final netlists | r26 |
-| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 (r26); top 28 of 30 and 17 of 20 (r29) | r26, r29 |
+| SLVT share | at most 25% | 0% at both levels | r26, r31 |
+| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r26, r31 |
+| idle and quarter-load power | 15% and 40% of full load | top 10.9% and 39.3%, slices 1.8% and 33.3%, all 3.7% and 34.6% (`make power-ratio`) | r31 |
+| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r26, r31 |
+| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS (r26); top 1.50% VDD, 1.26% VSS (r31); sum at 1.25 times 2.39% and 2.15% (r26) | r26, r31 |
+| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600); shift passes on the final netlists | r26, r31 |
+| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 (r26); top 28 of 30 and 17 of 20 (r31) | r26, r31 |
 | coverage | 90% of lines and branches | signoff coverage passes at both levels | r26 |
 
 ## Using it
@@ -114,8 +114,11 @@ session moves the top's core_clk sinks into the window that the flat skew
 limit leaves beside the slices' sinks (`clock_skew_eco.tcl`): a balancing
 buffer after each early leaf driver, and a buffer halfway along each long
 clock wire above late sinks, with the hold step's buffers at the outside
-ends of the paths that those registers then launch too early. It has run
-only as a dry run on the r29 top (run r30), not yet in a routed database. `make signoff` pins
+ends of the paths that those registers then launch too early; in run r31
+it took the flat core_clk skew from 111 ps (r29) to 97 ps. The final report
+then applies the swaps and, on the same extracted parasitics, swaps the
+driver of every pin within 10 ps of the slew limit at SS to its LVT twin
+(`slew_swap.tcl`), which changes no wire. `make signoff` pins
 the thread counts: the slice builds alone at 14, the top at 10 up to global
 route (beside the slice's sign-off at four) and at 14 from detailed route on,
 the route ECOs included.
@@ -128,9 +131,10 @@ dates back, and for each changed file removes the results of the first stage
 that reads it (from the level's `config.mk`: hook scripts, the scripts they
 run, `NCE_*` variables and the flow's own variables by stage) and of every
 later stage, so that a stopped run is taken up where its stages still match
-and a changed route ECO script restarts the top at its ECO.
-`tests/stamps` checks the stage choice on a copy of the repository and that a
-broken stamp file stops it.
+and a changed route ECO script restarts the top at its ECO. The final
+report's log, which is that stage's target in the flow, goes with the final
+stage's results. `tests/stamps` checks the stage choice on a copy of the
+repository and that a broken stamp file stops it.
 
 ## Hand-off views
 
