@@ -24,7 +24,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final \
+  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final eco-src eco \
   signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
@@ -93,25 +93,43 @@ $(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb
 top-abstract: $(TOP_VIEWS)
 
 # Hand-off views of both levels for chip integration, from the routed
-# databases, their abstracts and the sign-off run's parasitics. The folder
+# databases, their abstracts and the sign-off runs' parasitics. The folder
 # appears only when every view is written and read back. The supply pins go
 # on the slice's M6 straps and on the top's M8 and M9 meshes under the bumps.
 # HANDOFF moves the folder, and HANDOFF_CONSTRAINTS and HANDOFF_SIGNOFF take
-# the SDCs and the sign-off run from elsewhere, for a trial.
-HANDOFF ?= $(BUILD)/handoff
+# the SDCs and the sign-off runs from elsewhere, for a trial.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CONSTRAINTS ?= $(CURDIR)/constraints
-handoff_level = HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
-  HANDOFF_INPUTS="results/asap7/nce_slice/base/=$(SLICE_RESULTS) results/asap7/nce_top/base/=$(TOP_RESULTS) \
+
+# Releases: the top's flow variant, its sign-off configuration and run, and
+# the folder. Release 1.1 is the ECO on the top of release 1.0, with the
+# slice of release 1.0.
+handoff: HANDOFF ?= $(BUILD)/handoff
+handoff: HANDOFF_RELEASE = 1.1
+handoff: HANDOFF_TOP_VARIANT = eco1
+handoff: HANDOFF_TOP_CONFIG = signoff/nce_top_eco1.toml
+handoff: HANDOFF_TOP_RUN = nce_top-eco1
+handoff-1.0: HANDOFF ?= $(BUILD)/handoff-1.0
+handoff-1.0: HANDOFF_RELEASE = 1.0
+handoff-1.0: HANDOFF_TOP_VARIANT = base
+handoff-1.0: HANDOFF_TOP_CONFIG = signoff/nce_top.toml
+handoff-1.0: HANDOFF_TOP_RUN = nce_top
+
+handoff_top_results = $(BUILD)/nce_top/results/asap7/nce_top/$(HANDOFF_TOP_VARIANT)
+handoff_level = HANDOFF_RUN=$(HANDOFF_SIGNOFF)/$(4) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+  HANDOFF_INPUTS="results/asap7/nce_slice/base/=$(SLICE_RESULTS) \
+  results/asap7/nce_top/$(HANDOFF_TOP_VARIANT)/=$(handoff_top_results) \
   constraints/=$(HANDOFF_CONSTRAINTS)" FLOW_HOME=$(FLOW_HOME) \
   bash flow/handoff/level.sh $(1) $(2) $(HANDOFF).partial $(3)
 
-handoff:
+handoff handoff-1.0:
 	rm -rf $(HANDOFF).partial
-	$(call handoff_level,nce_slice,$(SLICE_RESULTS),M6)
-	$(call handoff_level,nce_top,$(TOP_RESULTS),M8 M9)
-	$(PYTHON) flow/handoff/notes.py $(HANDOFF).partial $(HANDOFF_SIGNOFF)
-	$(PYTHON) flow/handoff/ir_report.py $(HANDOFF_SIGNOFF) $(HANDOFF).partial
+	$(call handoff_level,nce_slice,$(SLICE_RESULTS),M6,nce_slice)
+	$(call handoff_level,nce_top,$(handoff_top_results),M8 M9,$(HANDOFF_TOP_RUN))
+	$(PYTHON) flow/handoff/notes.py $(HANDOFF).partial $(HANDOFF_RELEASE) \
+	  $(HANDOFF_SIGNOFF)/nce_slice $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)
+	$(PYTHON) flow/handoff/ir_report.py $(HANDOFF).partial signoff/nce_slice.toml $(HANDOFF_SIGNOFF)/nce_slice \
+	  $(HANDOFF_TOP_CONFIG) $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF).partial $(HANDOFF)
 
@@ -235,6 +253,32 @@ top-route: top-grt
 
 top-final: top-route
 	$(call orfs,nce_top) finish
+
+# Release 1.1: the framing-error count as a functional ECO on the routed top
+# of release 1.0. The released RTL and bench stay as they are; the ECO's
+# change is one patch, applied to a copy whose design file points at it.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/eco1_framing_errors.patch
+
+eco-src:
+	rm -rf $(ECO1_SRC).partial
+	mkdir -p $(ECO1_SRC).partial
+	cp -r rtl tb tests design.json $(ECO1_SRC).partial/
+	patch -s -p1 -d $(ECO1_SRC).partial < $(ECO1_PATCH)
+	sed -i 's#"\(rtl\|tb\|tests\)/#"build/eco1/src/\1/#' $(ECO1_SRC).partial/design.json
+	rm -rf $(ECO1_SRC)
+	mv $(ECO1_SRC).partial $(ECO1_SRC)
+
+# The ECO as the top's flow variant eco1, on 14 threads (flow/eco1/run.sh):
+# synthesis of the patched copy, its cones brought into a copy of the routed
+# top, route, repair, final report, GDS and views
+ECO1_RTL := $(addprefix $(ECO1_SRC)/rtl/,$(shell grep -o 'nce_[a-z0-9_]*\.sv' flow/nce_top/config.mk))
+ECO1_THREADS := 14
+
+eco: eco-src $(TOP_RESULTS)/6_final.odb
+	ECO_ORFS='$(call orfs,nce_top) FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS)' \
+	  ECO_RTL='$(ECO1_RTL)' ECO_LIBERTY=$(FLOW_HOME)/platforms/asap7/lib/NLDM bash flow/eco1/run.sh
 
 # Supply feed points under the top's bumps, for signoff's drop analysis
 bump-sources: top-floorplan

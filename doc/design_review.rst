@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and later by a second reading of the plan. Each
 row gives the failing case that was shown, its severity, the fix that went
 into the specification, and the test or run that covers it. A row whose test
-has not run yet says so.
+has not run yet says so. The last table keeps, in the same form, a finding
+of the release run that neither reading saw.
 
 First review
 ------------
@@ -180,3 +181,29 @@ Second review
        edge, each followed by headers that must show the old or the new
        settings whole and a ``loads`` count of 0 or 1 more; passing on RTL
        (15 loads completed, 1 kept the old settings)
+
+Release run
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - P1
+     - Five output ports leave the top with transitions over the 320 ps
+       limit at SS into the flow's 10 fF load, the worst ``scan_out[23]``
+       at 402 ps, because the flow places the output buffers near their
+       logic rather than at their pins.
+     - medium
+     - Not fixed. Port buffers at their pins need the top rebuilt from
+       placement, which release 1.1's ECO on the routed top does not do.
+       The finding is listed as an open item in the integration notes
+       (Output port transitions), with a buffer at the port on the chip
+       side or a smaller load as the integrator's measure.
+     - the top's final report of run r31, which gives the five ports'
+       transitions; no run covers a fix

@@ -250,6 +250,34 @@ In the present database every port meets its budget. The worst input path
 is ``s_axis_tvalid`` to the enable of an ingress beat clock gate, +1.7 ps at
 SS (run r26).
 
+Output port transitions
+-----------------------
+
+Five output ports leave the top with transitions over the 320 ps limit at SS
+when they drive the flow's 10 fF load. Sign-off does not judge the slew at a
+port, but the integrator reads these transitions in the top's Liberty view.
+The figures are those of the top's final report in run r31.
+
+=======================  ==================  ======
+port                     transition at SS    limit
+=======================  ==================  ======
+``scan_out[23]``         402 ps              320 ps
+``scan_out[38]``         392 ps              320 ps
+``scan_out[22]``         356 ps              320 ps
+``m_axis_tdata[102]``    325 ps              320 ps
+``scan_out[1]``          324 ps              320 ps
+=======================  ==================  ======
+
+The cause is that the flow places each output buffer near the logic that
+drives it rather than at its pin. ``scan_out[23]``'s buffer, for example,
+stands 115 um from its port on the south edge, and its driver was swapped to
+LVT only in the final report. The fix is to place the port buffers at their
+pins, which needs the top to be rebuilt from placement. Release 1.1 is an
+ECO on the routed top, so the fix is not part of it and stays an open item.
+Until then the integrator can place a buffer next to each of these ports on
+the chip side, or keep the load on them below the 10 fF that the figures
+assume.
+
 Resets
 ------
 
@@ -315,8 +343,9 @@ captured.
 Test
 ----
 
-Every core flop except the synchronizers is a scan flop. The top has 40
-chains: 8 of its own, chain 7 on ``ring_clk``, and 8 for each slice.
+Every core flop except the synchronizers and, in release 1.1, the 24 flops
+of the framing-error count is a scan flop (specification, Test). The top has
+40 chains: 8 of its own, chain 7 on ``ring_clk``, and 8 for each slice.
 
 ==============================================  ========  ============  =========================
 chains                                          clock     flops         output
@@ -422,10 +451,13 @@ Open items and what was not checked
        flat timing (``scan_in[17]`` into ``u_slice1``, no endpoint under
        zero); flat core_clk skew 97 ps against 100 ps
      - r31
-   * - ``scan_out[23]`` output buffer
-     - placed 115 um from its port; its slew (361 ps as RVT against
-       320 ps) is met by an LVT swap in the final report (294 ps), not by
-       placement
+   * - output-port transitions
+     - Five output ports leave the top over 320 ps at SS into 10 fF, the
+       worst ``scan_out[23]`` at 402 ps (see Output port transitions). Its
+       buffer is placed 115 um from its port, and the buffer's own output
+       slew (361 ps as RVT against 320 ps) is met by an LVT swap in the
+       final report (294 ps), not by placement. Port buffers at their pins
+       need the top rebuilt from placement and are not in release 1.1.
      - r31
    * - current density on the grid
      - not judged by signoff and not checked

@@ -84,6 +84,14 @@ A core reset in the middle of a block makes the rest of that block look like
 a block with an early ``tlast``, and framing is in step again from the next
 block (run ``core_reset``).
 
+As of release 1.1 the ingress also counts every beat that sets
+``framing_error``, in the status field ``framing_errors`` (8 bits at offset
+56). The count saturates at 255 and is cleared, with the error, by a core
+reset or a settings load with ``error_clear``. The beats dropped after a
+missing ``tlast`` do not set the error again, so they are not counted. A
+release 1.0 part reads 0 in that field. The register map gives the status
+word and the cycle of the clear.
+
 Output stream
 ~~~~~~~~~~~~~
 
@@ -108,7 +116,8 @@ shift      update      capture      on the edge
 1          0           0            shift one bit toward ``ring_out``, ``ring_in`` into bit 95
 0          1           0            settings register from bits 79:0, and a transfer to the core
 1          1           0            both, the settings taking the bits from before the shift
-0          0           1            shift register from the status copy, bits 95:56 cleared
+0          0           1            shift register from the status copy, bits 95:64 cleared
+                                    (95:56 in release 1.0)
 1          0           1            capture only, and the bit on ``ring_in`` is lost
 0 or 1     1           1            update from the bits shifted in so far, and capture
 =========  ==========  ===========  ==================================================================
@@ -206,7 +215,8 @@ new ones, with every block coded under one set or the other whole.
 
 After a ring reset the ring's settings register holds the defaults while the
 core holds the settings it loaded last. A core reset before the next update
-therefore loads the defaults. The status reads 0 until the next copy.
+therefore loads the defaults. The status reads 0 until the next copy, while
+the core keeps its own status, ``framing_errors`` included.
 
 Both resets
 ~~~~~~~~~~~
@@ -319,6 +329,8 @@ rate loop results                -                 Results from several slices i
 framing error and                ``framing``       A new framing error wins over ``error_clear`` in the same
 ``error_clear``                                    cycle, so the error stays set. The run checks a clear that
                                                    follows the errors.
+framing-error count and          -                 As for the error, a new fault wins over the clear in the
+``error_clear`` (release 1.1)                      same cycle, so ``framing_errors`` reads 1 after it.
 ``enable`` cleared in mid-block  ``idle``          The block stays open and takes its remaining beats when
                                                    ``enable`` is set again. The run clears ``enable`` between
                                                    blocks and checks that no beat is taken.

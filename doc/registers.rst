@@ -52,7 +52,8 @@ logarithms with four fraction bits, so one unit is 1/16 of an octave.
 offset  width  field              access  reset     meaning
 ======  =====  =================  ======  ========  =================================================
 0       1      ``enable``         write   1         ``s_axis`` accepts beats when 1
-1       1      ``error_clear``    write   0         the load clears ``framing_error``
+1       1      ``error_clear``    write   0         the load clears ``framing_error`` and
+                                                    ``framing_errors``
 2       4      ``version_mask``   write   0xF       bit ``v`` enables version ``v``, and 0 enables
                                                     version 0 alone
 6       3      ``loop_shift``     write   1         ``K``, the rate loop's shift, 0 to 7
@@ -98,11 +99,13 @@ field             acts from
                   taken in cycle ``L+1``. Cleared in the middle of a block, it leaves the block
                   open, neither padded nor dropped, and the rest of the block is taken once it
                   is set again. Blocks already buffered are still dealt and coded.
-``error_clear``   A load with the bit set clears ``framing_error`` on edge ``L+1``. An error
-                  from a beat taken on edge ``L`` or later is set again or stays set, because a
-                  new error wins over the clear in the same cycle. The bit stays set in the
-                  ring's settings register, so every later load clears again, including the
-                  one after a core reset. Write it back to 0 with the next update.
+``error_clear``   A load with the bit set clears ``framing_error`` and ``framing_errors`` on
+                  edge ``L+1``. An error from a beat taken on edge ``L`` or later is set again
+                  or stays set, because a new error wins over the clear in the same cycle. The
+                  count starts again from such a beat, so a beat taken on edge ``L`` leaves it
+                  at 1. The bit stays set in the ring's settings register, so every later
+                  load clears again, including the one after a core reset. Write it back to 0
+                  with the next update.
 ``version_mask``  Blocks whose first group is requested in cycle ``L+1`` or later.
 ``loop_shift``    Sizing results that reach the rate loop's step stage in cycle ``L+1`` or
                   later.
@@ -125,7 +128,9 @@ Status
 ------
 
 The reset column gives the value that a core reset sets in the core. Every
-field is read-only, and none is cleared by a read.
+field is read-only, and none is cleared by a read. The table is that of
+release 1.1, which added ``framing_errors`` in bits that release 1.0 kept
+reserved, so a release 1.0 part reads 0 there.
 
 ======  =====  ===================  =====  ===========================================================
 offset  width  field                reset  meaning
@@ -145,13 +150,21 @@ offset  width  field                reset  meaning
 47      1      ``core_ready``       0      the core has loaded settings since its reset
 48      8      ``loads``            0      settings loads since the core reset, the first one
                                            included, wrapping at 256
-56      40     reserved             0      reads 0
+56      8      ``framing_errors``   0      input beats that set ``framing_error`` since the last
+                                           core reset or load with ``error_clear``, saturating at
+                                           255 (release 1.1)
+64      32     reserved             0      reads 0
 ======  =====  ===================  =====  ===========================================================
 
-The counters are cleared only by a core reset, and ``framing_error`` by a
-core reset or a load with ``error_clear``. ``framing_error`` is not set again
-while the ingress drops beats after a missing ``tlast``, and ``idle`` does
-not look at those dropped beats.
+The counters ``blocks_in``, ``headers_out`` and ``loads`` are cleared only by
+a core reset, and ``framing_error`` and ``framing_errors`` by a core reset or
+a load with ``error_clear``. The count follows the error's rule in the cycle
+of a clearing load. A fault taken in that cycle wins over the clear,
+so the count reads 1 after it. ``framing_error`` is not set again
+while the ingress drops beats after a missing ``tlast``, so those beats are
+not counted either, and ``idle`` does not look at them. A ring reset alone
+leaves the count in the core, and the ring reads 0 for it, as for every
+field, until its next snapshot copy.
 
 When the status is sampled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
