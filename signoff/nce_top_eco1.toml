@@ -40,3 +40,10 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 125
+
+# Slice root clocks in the idle run's quiet stretch, counted inside the
+# design on RTL, where the main bench never looks since it runs on netlists too
+[[extra_bench]]
+top = "nce_idle_clock_tb"
+files = ["build/eco1/src/tb/*.sv", "build/eco1/src/tests/idle_clock/*.sv"]
+plusargs = ["+test=idle"]
