@@ -41,8 +41,15 @@ max = 0
 figure = "cells_added"
 max = 125
 
+# The nets on the new cells' pins (125 outputs, 38 leaf nets, 8 rewired
+# register inputs) and those of the up to two cells that abut each new
+# cell, at most five signal nets a cell: 125 + 38 + 8 + 125 x 2 x 5 = 1,421
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
 # Slice root clocks in the idle run's quiet stretch, counted inside the
-# design on RTL, where the main bench never looks since it runs on netlists too
+# design, where the main bench may not look
 [[extra_bench]]
 top = "nce_idle_clock_tb"
 files = ["build/eco1/src/tb/*.sv", "build/eco1/src/tests/idle_clock/*.sv"]

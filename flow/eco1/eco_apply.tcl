@@ -211,7 +211,10 @@ global_route -end_incremental
 # Nets routed again: those on the new cells and the rewired pins, and those
 # of the cells that abut a new one, whose access points the new cell may
 # take (DRT-1231 on a neighbour in the route ECO trial of r31). Pins that
-# stopped an earlier attempt (NCE_ECO_EXTRA_PINS) add their nets.
+# stopped an earlier attempt or a trial (NCE_ECO_EXTRA_PINS) add their
+# nets. Widening the first set to every cell within 1.5 um and two rows of
+# a new one (2,032 nets in the trial of r32) would still have missed the
+# pin that stopped that trial, 8 um from the nearest new cell.
 set strip {}
 proc eco_strip_net {net} {
   if {$net ne "NULL" && ![$net isSpecial]} { dict set ::strip [$net getName] $net }
@@ -247,12 +250,19 @@ dict for {name inst} $added {
 if {[info exists ::env(NCE_ECO_EXTRA_PINS)] && [file exists $::env(NCE_ECO_EXTRA_PINS)]} {
   set pins_file [open $::env(NCE_ECO_EXTRA_PINS)]
   foreach name [split [string trim [read $pins_file]] \n] {
+    if {$name eq "" || [string match "#*" $name]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} { error "eco_apply: pin $name of NCE_ECO_EXTRA_PINS not found" }
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set strip [$net getName] $net }
   }
   close $pins_file
+}
+# A full route, the last attempt, lays every net again from its guide
+if {[info exists ::env(NCE_ECO_FULL_ROUTE)] && $::env(NCE_ECO_FULL_ROUTE)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set strip [$net getName] $net }
+  }
 }
 set stripped 0
 dict for {name net} $strip {

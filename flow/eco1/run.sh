@@ -49,14 +49,16 @@ python3 flow/eco1/cones.py "$ECO_LIBERTY" $results/6_eco_released.txt $results/6
   $results/6_eco_plan.tcl $results/6_eco_summary.json
 
 # Edits, placement and route; a pin that loses its access point (DRT-1231)
-# has its net routed afresh in the next attempt, up to three
+# has its net routed afresh in the next attempt, and the third attempt lays
+# every net again from its guide
 pins=$results/6_eco_extra_pins.txt
-rm -f $pins
+cp flow/eco1/access_pins.txt $pins
 for attempt in 1 2 3; do
   log=$logs/6_eco_apply_$attempt.log
   if orfs run RUN_SCRIPT=$root/flow/eco1/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_$attempt \
       NCE_ECO_START=../base/6_final.odb NCE_ECO_PLAN=$root/$results/6_eco_plan.tcl \
-      NCE_ECO_EXTRA_PINS=$root/$pins > /dev/null && test -s $results/6_1_fill.odb; then
+      NCE_ECO_EXTRA_PINS=$root/$pins NCE_ECO_FULL_ROUTE=$((attempt == 3)) > /dev/null \
+      && test -s $results/6_1_fill.odb; then
     break
   fi
   found=$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $log | sort -u)
