@@ -24,7 +24,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final eco-src eco \
+  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final eco-src eco handoff-1.0 \
   signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place

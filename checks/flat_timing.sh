@@ -6,10 +6,12 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-build=${FLAT_TIMING_BUILD:-$root/build/flat_timing}
+source "$root/checks/variant.sh"
+select_variant "FLAT TIMING"
+build=${FLAT_TIMING_BUILD:-$outputs/flat_timing}
 
-top_netlist=$root/build/nce_top/results/asap7/nce_top/base/6_final.v
-slice_netlist=$root/build/nce_slice/results/asap7/nce_slice/base/6_final.v
+top_netlist=$top_results/6_final.v
+slice_netlist=$slice_results/6_final.v
 top_spef=
 slice_spef=
 top_database=

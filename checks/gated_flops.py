@@ -9,6 +9,8 @@ from collections import Counter, defaultdict
 
 import odb
 
+from variant import Variant
+
 LIMIT_PCT = 90.0
 ROOT_GATE = "u_gate_root"
 REGISTER_FILES = {"nce_slice": 6, "nce_top": 8}
@@ -104,6 +106,8 @@ if len(sys.argv) != 3 or sys.argv[1] not in REGISTER_FILES:
     print(f"usage: gated_flops.py {{{','.join(REGISTER_FILES)}}} DATABASE")
     sys.exit(1)
 level, database = sys.argv[1:3]
+if level == "nce_top":
+    Variant("GATED FLOPS").check_top_input(database)
 if not os.path.isfile(database):
     print(f"FAIL  database: {database} not found")
     sys.exit(1)

@@ -6,9 +6,12 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow=${FLOW_HOME:-/opt/orfs/flow}
 libraries=$flow/platforms/asap7/lib/NLDM
-top_netlist=${NETLIST_TOP:-$root/build/nce_top/results/asap7/nce_top/base/6_final.v}
-slice_netlist=${NETLIST_SLICE:-$root/build/nce_slice/results/asap7/nce_slice/base/6_final.v}
-build=${NETLIST_SIM_BUILD:-$root/build/power/sim}
+source "$root/checks/variant.sh"
+select_variant "NETLIST SIM"
+check_sources "NETLIST SIM"
+top_netlist=${NETLIST_TOP:-$top_results/6_final.v}
+slice_netlist=${NETLIST_SLICE:-$slice_results/6_final.v}
+build=${NETLIST_SIM_BUILD:-$outputs/power/sim}
 tests=("$@")
 if ((${#tests[@]} == 0)); then
   echo "NETLIST SIM FAIL: no test given (workload, idle or quarter)"
@@ -100,7 +103,7 @@ done
 
 # Model, rebuilt when a source is newer
 bench=$build/obj/nce_netlist_tb
-sources=("$cells" "$root"/tb/macros/*.v "${netlists[@]}" "$root"/tb/*.sv "$root/tests/netlist/nce_netlist_tb.sv")
+sources=("$cells" "$source_root"/tb/macros/*.v "${netlists[@]}" "$source_root"/tb/*.sv "$source_root/tests/netlist/nce_netlist_tb.sv")
 stale=0
 if [[ ! -x $bench ]]; then
   stale=1
@@ -119,7 +122,7 @@ if ((stale)); then
     --trace --trace-underscore --trace-max-width 1024 \
     --top-module nce_netlist_tb --Mdir "$build/obj" -o nce_netlist_tb -j 4 --build-jobs 4 \
     --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    -I"$root/tb" "${sources[@]}" > "$build/build.log" 2>&1 \
+    -I"$source_root/tb" "${sources[@]}" > "$build/build.log" 2>&1 \
     || { grep -E '%Error' "$build/build.log" | head -20; echo "NETLIST SIM FAIL: build"; exit 1; }
   echo "model built in $((SECONDS - started)) s"
 fi
@@ -129,7 +132,7 @@ simulate() {
   local test=$1
   local log=$build/$test.log
   local started=$SECONDS
-  (cd "$root" && "$bench" +test="$test" +period_ns=0.909) > "$log" 2>&1 || true
+  (cd "$source_root" && "$bench" +test="$test" +period_ns=0.909) > "$log" 2>&1 || true
   if ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     grep -E 'ERROR|BENCH|%Error|Assertion' "$log" | head -10
     echo "NETLIST SIM FAIL: $test, the bench does not pass on the netlist"
@@ -147,7 +150,7 @@ simulate() {
 
   local vcd=$build/$test.vcd
   rm -f "$vcd"
-  (cd "$root" && "$bench" +test="$test" +period_ns=0.909 +dump_from_ns="$from" +dump_to_ns="$to" \
+  (cd "$source_root" && "$bench" +test="$test" +period_ns=0.909 +dump_from_ns="$from" +dump_to_ns="$to" \
     +dump_file="$vcd") > "$build/$test.dump.log" 2>&1 || true
   if ! grep -q "^DUMP WINDOW $from $to" "$build/$test.dump.log" || [[ ! -s $vcd ]]; then
     tail -5 "$build/$test.dump.log"

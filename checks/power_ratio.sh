@@ -4,9 +4,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-top_results=$root/build/nce_top/results/asap7/nce_top/base
-slice_results=$root/build/nce_slice/results/asap7/nce_slice/base
-build=${POWER_BUILD:-$root/build/power/ratio}
+source "$root/checks/variant.sh"
+select_variant "POWER RATIO"
+build=${POWER_BUILD:-$outputs/power/ratio}
 
 # Inputs
 # Any override makes the figures development figures. An empty SPEF path
@@ -20,7 +20,7 @@ development=()
 [[ -n ${POWER_SCOPE:-} ]] && development+=("dump scope $POWER_SCOPE")
 export NETLIST_TOP=${NETLIST_TOP:-$top_results/6_final.v}
 export NETLIST_SLICE=${NETLIST_SLICE:-$slice_results/6_final.v}
-export NETLIST_SIM_BUILD=${NETLIST_SIM_BUILD:-$root/build/power/sim}
+export NETLIST_SIM_BUILD=${NETLIST_SIM_BUILD:-$outputs/power/sim}
 top_spef=${SPEF_TOP-$top_results/6_final.spef}
 slice_spef=${SPEF_SLICE-$slice_results/6_final.spef}
 sdc=$root/constraints/nce_top_func.sdc

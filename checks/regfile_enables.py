@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+from variant import Variant
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCOPE = ("nce_netlist_tb", "bench", "dut")
 SLICES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
@@ -198,13 +200,14 @@ def check(run, dump, records):
 
 
 def main():
-    results = os.path.join(ROOT, "build")
+    variant = Variant("REGFILE ENABLES")
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", default=os.environ.get(
-        "NETLIST_TOP", os.path.join(results, "nce_top/results/asap7/nce_top/base/6_final.v")))
+        "NETLIST_TOP", os.path.join(variant.top_results, "6_final.v")))
     parser.add_argument("--slice-netlist", default=os.environ.get(
-        "NETLIST_SLICE", os.path.join(results, "nce_slice/results/asap7/nce_slice/base/6_final.v")))
-    parser.add_argument("--dumps", default=os.environ.get("NETLIST_SIM_BUILD", os.path.join(results, "power/sim")))
+        "NETLIST_SLICE", os.path.join(variant.slice_results, "6_final.v")))
+    parser.add_argument("--dumps", default=os.environ.get(
+        "NETLIST_SIM_BUILD", os.path.join(variant.outputs, "power/sim")))
     arguments = parser.parse_args()
     netlists = (arguments.top_netlist, arguments.slice_netlist)
 

@@ -8,12 +8,18 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:?level nce_slice or nce_top}
 database=${2:?stage database}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-build=${SCAN_SHIFT_BUILD:-$root/build/scan_shift}/$level
+source "$root/checks/variant.sh"
+select_variant "SCAN SHIFT"
+check_sources "SCAN SHIFT"
+build=${SCAN_SHIFT_BUILD:-$outputs/scan_shift}/$level
 mkdir -p "$build"
 
 case $level in
   nce_slice) slice_database=$database ;;
-  nce_top) slice_database=${3:?slice stage database for the top} ;;
+  nce_top)
+    slice_database=${3:?slice stage database for the top}
+    check_top_input "SCAN SHIFT" "$database"
+    ;;
   *) echo "SCAN SHIFT FAIL: unknown level $level"; exit 1 ;;
 esac
 
@@ -50,7 +56,7 @@ fi
 sed -i -E 's/^( [A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /' "${netlists[@]}"
 
 iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb "${defines[@]}" \
-  "${models[@]}" "$cells/empty.v" "$root"/tb/macros/*.v "${netlists[@]}" "$root/tests/scan/scan_shift_tb.sv" \
+  "${models[@]}" "$cells/empty.v" "$source_root"/tb/macros/*.v "${netlists[@]}" "$source_root/tests/scan/scan_shift_tb.sv" \
   > "$build/compile.log" 2>&1 || { grep -v -i warning "$build/compile.log" | head -20; echo "SCAN SHIFT FAIL: compile"; exit 1; }
 
 # Every chain must return its own pattern after as many cycles as it has

@@ -3,14 +3,20 @@
 # The top counts its own cells once and each slice copy with the slice's
 # cells. Exits 1 past the limit.
 
+import os
 import sys
 
 import odb
+
+from variant import Variant
 
 LIMIT_PCT = 25.0
 
 
 def count(path):
+    if not os.path.isfile(path):
+        print(f"FAIL  database: {path} not found")
+        sys.exit(1)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     total = 0
@@ -27,6 +33,7 @@ def count(path):
     return total, slvt, slices
 
 
+Variant("VT SHARE").check_top_input(sys.argv[2])
 slice_total, slice_slvt, _ = count(sys.argv[1])
 top_total, top_slvt, copies = count(sys.argv[2])
 all_total = top_total + copies * slice_total

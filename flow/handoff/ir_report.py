@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Static IR drop report of both levels for the hand-off, from signoff's ir and power checks.
 
-Run as: python3 flow/handoff/ir_report.py SIGNOFF_FOLDER HANDOFF_FOLDER
+Run as: python3 flow/handoff/ir_report.py HANDOFF_FOLDER SLICE_CONFIG SLICE_RUN TOP_CONFIG TOP_RUN
+with each level's sign-off configuration and the folder of its sign-off run.
 """
 import hashlib
 import json
@@ -68,11 +69,12 @@ def rel(path):
         return str(path)
 
 
-# Level configuration with its includes: power settings and the database
-def read_config(name):
+# Level configuration with its includes: run name, power settings and the database
+def read_config(config_path):
     power = {}
     files = {}
-    pending = [f"signoff/{name}.toml"]
+    run_name = read_toml(ROOT / config_path).get("name", pathlib.Path(config_path).stem)
+    pending = [config_path]
     while pending:
         path = pending.pop(0)
         config = read_toml(ROOT / path)
@@ -86,8 +88,8 @@ def read_config(name):
                 power[key] = (value, path)
         files.update(config.get("files", {}))
     if "odb" not in files:
-        fail(f"signoff/{name}.toml and its includes name no files.odb")
-    return power, files["odb"]
+        fail(f"{config_path} and its includes name no files.odb")
+    return run_name, power, files["odb"]
 
 
 def figure(report, check, key, source):
@@ -105,15 +107,16 @@ def item(report, check, name, source):
 
 
 # signoff's own figures for one level
-def read_level(signoff, name):
-    folder = signoff / name
+def read_level(name, config, folder):
     source = folder / "report.json"
     report = read_json(source)
     for check in ("power", "ir"):
         if check not in report.get("checks", {}):
             fail(f"{source} has no {check} check")
 
-    power, odb = read_config(name)
+    run_name, power, odb = read_config(config)
+    if report.get("name") != run_name:
+        fail(f"{source} is a run of {report.get('name')}, not of {config} ({run_name})")
     judged = report.get("inputs", {}).get(odb)
     if judged is None:
         fail(f"{source} does not list {odb} among its inputs")
@@ -324,7 +327,8 @@ def write_report(levels, header, bumps, maps, output):
     lines = ["Static IR drop of nce_slice and nce_top",
              "=======================================",
              "",
-             f"Written by flow/handoff/ir_report.py from {rel(slice_level['folder'].parent)}; do not edit.",
+             f"Written by flow/handoff/ir_report.py from {rel(slice_level['folder'])} and {rel(top_level['folder'])};",
+             "do not edit.",
              "Every figure below is signoff's (its ir and power checks), except the sums, shares,",
              "margins and scaled figures, which the text names as such.",
              ""]
@@ -443,10 +447,10 @@ def write_report(levels, header, bumps, maps, output):
     return report
 
 
-def main(signoff, output):
-    signoff = pathlib.Path(signoff)
+def main(output, slice_config, slice_run, top_config, top_run):
     output = pathlib.Path(output)
-    levels = [read_level(signoff, name) for name in LEVELS]
+    levels = [read_level(name, config, pathlib.Path(run))
+              for name, config, run in zip(LEVELS, (slice_config, top_config), (slice_run, top_run))]
     header, bumps = read_bumps(levels[1])
     output.mkdir(parents=True, exist_ok=True)
     maps = [draw_map(level, output) for level in levels]
@@ -454,6 +458,6 @@ def main(signoff, output):
     print(f"ir_report: wrote {report} and {', '.join(picture for picture, _ in maps)}")
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: python3 flow/handoff/ir_report.py SIGNOFF_FOLDER HANDOFF_FOLDER")
-main(sys.argv[1], sys.argv[2])
+if len(sys.argv) != 6:
+    sys.exit("usage: python3 flow/handoff/ir_report.py HANDOFF_FOLDER SLICE_CONFIG SLICE_RUN TOP_CONFIG TOP_RUN")
+main(*sys.argv[1:])

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Hand-off views of one level, run as
 #   flow/handoff/level.sh LEVEL RESULTS OUT SUPPLY_LAYER...
-# with HANDOFF_SIGNOFF, HANDOFF_CONSTRAINTS and HANDOFF_INPUTS (PLACE=FOLDER
-# pairs for parasitics.py) set
+# with HANDOFF_RUN (the level's sign-off run folder), HANDOFF_CONSTRAINTS and
+# HANDOFF_INPUTS (PLACE=FOLDER pairs for parasitics.py) set
 set -euo pipefail
 
 level=$1
@@ -16,7 +16,7 @@ here=$root/flow/handoff
 out=$out_root/$level
 work=$out_root/work/$level
 logs=$work/logs/asap7/$level/base
-signoff=${HANDOFF_SIGNOFF:?}
+signoff_run=${HANDOFF_RUN:?}
 constraints=${HANDOFF_CONSTRAINTS:?}
 mkdir -p "$out" "$work"
 
@@ -52,7 +52,7 @@ fi
 
 # Parasitics, once the sign-off run is known to be of this layout and these
 # constraints
-python3 "$here/parasitics.py" "$signoff/$level/report.json" ${HANDOFF_INPUTS:?} "$out/$level" \
+python3 "$here/parasitics.py" "$signoff_run/report.json" ${HANDOFF_INPUTS:?} "$out/$level" \
   || fail "no sign-off parasitics of the present layout"
 
 # GDS, the top's with its slices merged

@@ -1,5 +1,6 @@
 """Notes of the hand-off folder, written from the views in it, run as
-  python3 notes.py HANDOFF_FOLDER"""
+  python3 notes.py HANDOFF_FOLDER RELEASE SLICE_RUN TOP_RUN
+with the folders of the two levels' sign-off runs"""
 
 import json
 import re
@@ -9,11 +10,13 @@ from pathlib import Path
 
 from liberty import ranges
 
+if len(sys.argv) != 5:
+    sys.exit("usage: python3 notes.py HANDOFF_FOLDER RELEASE SLICE_RUN TOP_RUN")
 folder = Path(sys.argv[1])
+release = sys.argv[2]
 levels = ("nce_slice", "nce_top")
+runs = dict(zip(levels, map(Path, sys.argv[3:5])))
 corners = ("SS", "TT", "FF")
-root = Path(__file__).resolve().parents[2]
-signoff = Path(sys.argv[2]) if len(sys.argv) > 2 else root / "build" / "signoff"
 
 KINDS = {
     ".gds": "layout",
@@ -53,26 +56,28 @@ text = [
     "Scheelite-NCE compresses numerical operands on the write path of one DDR5 channel",
     "controller, in ASAP7 at 1.1 GHz. The top (``nce_top``) holds the spine logic, the input",
     "buffer and four copies of the encoder slice (``nce_slice``), and chip integration places",
-    "the top twelve times. This folder holds the views of both levels. ``make handoff``",
-    "generated it and these notes from the routed databases, the abstracts written from",
-    "them and the parasitics of each level's sign-off run, and checked that every view reads",
-    "back. Times are in ps and capacitances in fF. The folder ``work`` holds the logs of",
-    "each step and the slack tables that the SDCs were read back against.",
+    f"the top twelve times. This folder holds the views of both levels in release {release}.",
+    "The Makefile's hand-off target generated it and these notes from the routed databases,",
+    "the abstracts written from them and the parasitics of each level's sign-off run, and",
+    "checked that every view reads back. Times are in ps and capacitances in fF. The folder",
+    "``work`` holds the logs of each step and the slack tables that the SDCs were read back",
+    "against.",
     "",
 ]
 
 # Sign-off state
 rows = []
 for level in levels:
-    report = json.loads((signoff / level / "report.json").read_text())
+    report = json.loads((runs[level] / "report.json").read_text())
     figures = report.get("figures", {})
-    rows.append([level, report.get("verdict"), f"{figures.get('setup_slack_ns', float('nan')) * 1000:.1f}",
+    rows.append([level, report.get("name"), report.get("verdict"),
+                 f"{figures.get('setup_slack_ns', float('nan')) * 1000:.1f}",
                  f"{figures.get('hold_slack_ns', float('nan')) * 1000:.1f}"])
 text += ["Sign-off", "--------", "",
          "The views are of the layouts that these sign-off runs judged, with worst slacks over",
          "every mode and corner. Only SIGNOFF PASS is signed off. Under OPEN every miss stands",
          "on the project's pending list, and under FAIL at least one does not.", ""]
-text += table(["level", "verdict", "worst setup slack", "worst hold slack"], rows)
+text += table(["level", "sign-off run", "verdict", "worst setup slack", "worst hold slack"], rows)
 
 # Files
 rows = []

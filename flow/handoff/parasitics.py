@@ -20,6 +20,7 @@ out_stem = sys.argv[-1]
 report = json.loads(report_path.read_text())
 inputs = report.get("inputs", {})
 checked = 0
+routed = False
 for name, digest in sorted(inputs.items()):
     for marker, folder in folders.items():
         # The synthesized netlist serves sign-off's equivalence check alone,
@@ -36,8 +37,10 @@ for name, digest in sorted(inputs.items()):
         if sha.hexdigest() != digest:
             sys.exit(f"{present} has changed since the sign-off run {report_path.parent}; run signoff again")
         checked += 1
-if not any(name.endswith("/6_final.odb") for name in inputs):
-    sys.exit(f"{report_path} lists no routed database among its inputs")
+        routed |= name.endswith("/6_final.odb")
+# A run of another variant of the level judged another database
+if not routed:
+    sys.exit(f"{report_path} lists no routed database under {', '.join(folders)} among its inputs")
 print(f"{report_path.parent.name}: verdict {report.get('verdict')}, {checked} inputs as signed off")
 
 for corner in ("SS", "TT", "FF"):
