@@ -1,7 +1,7 @@
 # Functional ECO on the routed top: the plan of cones.py applied to a copy of
 # the released 6_final.odb (NCE_ECO_START, relative to the results folder as
 # the flow loads it), written as this variant's 6_1_fill.odb
-foreach var {NCE_ECO_START NCE_ECO_PLAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
+foreach var {NCE_ECO_START NCE_ECO_PLAN NCE_ECO_DRIVE_SPAN_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "eco_apply: $var is not set"
   }
@@ -179,6 +179,65 @@ foreach entry $eco_clocks {
 }
 foreach item $clock_report {
   puts [format "ECO clock: %s on %s, %.1f um from its data" {*}$item]
+}
+
+# Drive of the new cells. Synthesis sized them for no wire, and on the
+# first ECO run of r32 the count registers (DFFHQNx1, 65 to 87 um from their
+# cone among the status gate's leaves) and the inverters towards the
+# snapshot register drove up to 418 ps at SS against the 320 ps limit. A
+# new cell whose output net spans more than NCE_ECO_DRIVE_SPAN_UM takes the
+# smallest twin of the same function and flavour with a drive of 3 or
+# more, or the strongest there is.
+proc eco_drive {name} {
+  if {![regexp {^(.+?)x(p?)([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> stem fraction digits fast flavour]} {
+    return {}
+  }
+  set drive [expr {$fraction eq "p" ? "0.$digits" : $digits}]
+  return [list $stem $flavour $drive]
+}
+set span_limit [expr {$::env(NCE_ECO_DRIVE_SPAN_UM) * $dbu}]
+set twins {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set drive [eco_drive [$master getName]]
+    if {$drive eq "" || [string match "*p*" [lindex $drive 2]] || [lindex $drive 2] < 1} continue
+    dict lappend twins "[lindex $drive 0] [lindex $drive 1]" [list [lindex $drive 2] $master]
+  }
+}
+set upsized {}
+dict for {name inst} $added {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [dict get $place $name] x0 y0
+    set xs [list $x0]
+    set ys [list $y0]
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other eq $iterm} continue
+      set other_name [[$other getInst] getName]
+      if {[dict exists $place $other_name]} {
+        lassign [dict get $place $other_name] x y
+      } else {
+        lassign [$other getAvgXY] found x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $span_limit} continue
+    set drive [eco_drive [[$inst getMaster] getName]]
+    if {$drive eq "" || [lindex $drive 2] >= 3} continue
+    set choices [lsort -real -index 0 [dict get $twins "[lindex $drive 0] [lindex $drive 1]"]]
+    set pick [lindex $choices end]
+    foreach choice $choices {
+      if {[lindex $choice 0] >= 3} { set pick $choice; break }
+    }
+    if {[lindex $pick 0] <= [lindex $drive 2]} continue
+    lappend upsized [list $name [[$inst getMaster] getName] [[lindex $pick 1] getName] [expr {$span / $dbu}]]
+    $inst swapMaster [lindex $pick 1]
+  }
+}
+foreach item $upsized {
+  puts [format "ECO drive: %s from %s to %s, its net spans %.1f um" {*}$item]
 }
 
 # Only the new cells move
