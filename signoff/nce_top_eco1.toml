@@ -17,14 +17,17 @@ gds = "build/nce_top/results/asap7/nce_top/eco1/6_final.gds"
 # clock, 8 snapshot bits in u_config on the snapshot gate's clock, 8 status
 # copy bits in u_ring on its status gate's clock), which join their gates'
 # leaf clock nets, and the ring's capture logic of shift_q[56] to
-# shift_q[63], removed since the new status bits replace the zeros it shifted in
+# shift_q[63], removed since the new status bits replace the zeros it shifted in.
+# A bit's name is matched from its index on.
 [frozen]
 start = "build/nce_top/results/asap7/nce_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_ingress/framing_errors*",
-  "u_config/status_snapshot\\[5[6-9]\\]*", "u_config/status_snapshot\\[6[0-3]\\]*",
-  "u_ring/status_q\\[5[6-9]\\]*", "u_ring/status_q\\[6[0-3]\\]*",
+  "u_config/status_snapshot*56]*", "u_config/status_snapshot*57]*", "u_config/status_snapshot*58]*", "u_config/status_snapshot*59]*",
+  "u_config/status_snapshot*60]*", "u_config/status_snapshot*61]*", "u_config/status_snapshot*62]*", "u_config/status_snapshot*63]*",
+  "u_ring/status_q*56]*", "u_ring/status_q*57]*", "u_ring/status_q*58]*", "u_ring/status_q*59]*",
+  "u_ring/status_q*60]*", "u_ring/status_q*61]*", "u_ring/status_q*62]*", "u_ring/status_q*63]*",
   "u_ring/_1308_", "u_ring/_1309_", "u_ring/_1310_", "u_ring/_1311_", "u_ring/_1312_",
   "u_ring/_1313_", "u_ring/_1314_", "u_ring/_1315_", "u_ring/_1316_", "u_ring/_1317_",
 ]
