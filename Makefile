@@ -25,7 +25,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
   top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final eco-src eco handoff-1.0 \
-  signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
+  signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture eco-routed-picture clean-slice clean-top
 
 all: place
 
@@ -312,4 +312,8 @@ slice-routed-picture:
 top-routed-picture:
 	mkdir -p $(BUILD)/picture $(PICTURES)
 	$(call picture,$(TOP_RESULTS)/6_final.odb,nce_top_routed,700,$(SLICE_RESULTS)/nce_slice.lef)
+
+eco-routed-picture:
+	mkdir -p $(BUILD)/picture $(PICTURES)
+	$(call picture,$(BUILD)/nce_top/results/asap7/nce_top/eco1/6_final.odb,nce_top_eco1_routed,700,$(SLICE_RESULTS)/nce_slice.lef)
 

@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and later by a second reading of the plan. Each
 row gives the failing case that was shown, its severity, the fix that went
 into the specification, and the test or run that covers it. A row whose test
-has not run yet says so. The last table keeps, in the same form, a finding
-of the release run that neither reading saw.
+has not run yet says so. The last table keeps, in the same form, the
+findings on release 1.0 that were taken into release 1.1.
 
 First review
 ------------
@@ -182,8 +182,8 @@ Second review
        settings whole and a ``loads`` count of 0 or 1 more; passing on RTL
        (15 loads completed, 1 kept the old settings)
 
-Release run
------------
+Findings on release 1.0
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,24 @@ Release run
        side or a smaller load as the integrator's measure.
      - the top's final report of run r31, which gives the five ports'
        transitions; no run covers a fix
+   * - P2
+     - ``tests/stamps`` tested a build script (the stage stamps), which the
+       requirements put out of scope.
+     - low
+     - The test left the project and CI; ``flow/stamps.py`` stays.
+     - CI of release 1.1 (no stamps step)
+   * - P3
+     - The specification counted the routed top of run r16 (16,954 cells of
+       the top's own) while the README gave 18,918 after synthesis.
+     - low
+     - Both give the standard cells after synthesis by unit, from one run.
+     - the specification, Size (run r32)
+   * - P4
+     - The top's five surviving mutants of run r31 were listed in no one
+       place.
+     - low
+     - Each is listed with the test tried or the reason no check can see
+       it; a second bench of release 1.1 requires the slices' root clocks
+       to stop at idle and catches three.
+     - the specification, Verification; ECO sign-off of run r32 (29 of 30,
+       19 of 20)

@@ -14,9 +14,22 @@ report described below.
 Release 1.0. ``make signoff`` from an empty build folder (run r31, figures
 of commit d69c568) signs off the slice (SIGNOFF PASS, 28 checks) and the top
 (SIGNOFF PASS, 29 checks), and the project's own scripts pass, flat timing
-among them. What was not checked, and what rests on estimates, is listed
-under Open items. The figures in this document are those of the present
-databases, each with the run that gave it.
+among them. Run r32 rebuilt it from an empty build folder with the same
+figures.
+
+Release 1.1 adds the framing-error count (the register map, Status) as a
+functional ECO on release 1.0's routed top, with the slice unchanged. Its
+top signs off (``nce_top-eco1``, SIGNOFF PASS, 30 checks, setup +2.51 ps at
+SS and hold +0.36 ps at FF, run r32), and the project's scripts pass on it
+but flat timing, which reads hold at -0.1 ps at FF on ``scan_in[17]`` into
+``u_slice1`` (Open items). Its ports, pins, outline, placement of every
+released cell and clock tree are those of release 1.0, so the LEF
+abstract and the pin budgets are unchanged; the Liberty views are written
+again from the ECO's database. ``make handoff`` writes release 1.1's
+views and ``make handoff-1.0`` release 1.0's. What was not checked, and
+what rests on estimates, is listed under Open items. The figures in this
+document are those of the release 1.0 databases unless they name release
+1.1, each with the run that gave it.
 
 Outline and floorplan
 ---------------------
@@ -363,6 +376,28 @@ lengths and polarities are those of the scan shift simulation on the final
 netlists (run r24). The longest chain takes 600 shift cycles, 6.0 us at
 100 MHz.
 
+Release 1.1 leaves the chains and the scan ports as released. Its 24 new
+flops are plain flops on no chain:
+
+==============================================  ========  =====  ==============================
+flops                                           clock     count  clock gate
+==============================================  ========  =====  ==============================
+``u_ingress/framing_errors[0]`` to ``[7]``      core_clk  8      ingress status gate
+``u_config/status_snapshot[56]`` to ``[63]``    core_clk  8      configuration snapshot gate
+``u_ring/status_q[56]`` to ``[63]``             ring_clk  8      ring status gate
+==============================================  ========  =====  ==============================
+
+Scan can neither set nor observe them, so their stuck-at faults, and those
+of the ECO's logic that feeds only them (the count's incrementer,
+saturation and clear, 59 of the 101 cells that the ECO adds besides the
+flops), are not covered by scan patterns.
+The ring's ``shift_q[56]`` to ``shift_q[63]`` stay on chain 7 and now
+capture ``status_q[56]`` to ``[63]``, so the faults on those capture paths
+are observable only through the uncovered flops. These logic faults are
+exercised by the functional bench (the specification, Verification) but
+have no manufacturing test. A later release that rebuilds the top from
+placement would put the flops on chains.
+
 Test protocol:
 
 - ``test_mode`` is high for the whole test. It enables every clock gate and
@@ -446,6 +481,13 @@ Open items and what was not checked
        taken up at the top's final report after ee5d46b (slew swaps) and
        d69c568 (stage stamps), its earlier stages kept by content
      - r31
+   * - release 1.1 flat hold
+     - flat timing of the ECO's top reads hold at -0.1 ps at FF in both
+       modes on ``scan_in[17]`` through ``u_slice1``'s input hold buffers
+       to ``u_packet_buffer/pkt_data[46]/SI``; the ECO moved the port's
+       launch clock and the slice's capture clock each about 2.5 ps later.
+       Not fixed (``signoff/pending``)
+     - r32
    * - top hold margins
      - hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``), +0 ps in
        flat timing (``scan_in[17]`` into ``u_slice1``, no endpoint under

@@ -73,6 +73,17 @@ discarded, and the framing error is set. A core reset alone in the middle of a
 block therefore looks, after the reset, like a block with an early ``tlast``,
 and framing is in step again from the next block.
 
+As of release 1.1 the ingress also counts the input beats that set the
+framing error (an early ``tlast``, or beat 15 without ``tlast``). The count
+is the status field ``framing_errors``, 8 bits at offset 56 of the status
+word, which release 1.0 kept reserved, so a release 1.0 part reads 0 there.
+It saturates at 255 and is cleared with the error, by a core reset or by a
+settings load with ``error_clear``. As for the error, a fault taken in the
+cycle of a clearing load wins over the clear, so the count reads 1 after it.
+The beats dropped after a missing ``tlast`` do not set the error again
+and are not counted. A ring reset alone leaves the count in the core, and the
+ring reads 0 for it until its next snapshot copy, as for every status field.
+
 Input buffer and dealing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -386,63 +397,58 @@ Size
 ----
 
 The requirements estimated 26,000 cells for each slice and 13,000 for the
-top's own logic. The slice has 25,267 logic cells, buffers and ties aside
-(27,866 after synthesis, 29,067 placed, run r15). The top's own logic came
-out at 16,954 cells, 30% over the estimate, and that count replaces it.
-Nothing was added to the design or taken out of it to meet the estimate.
-Over both levels that is ``16,954 + 4 x 25,267 = 118,022`` cells, against
-about 117,000.
+top's own logic. After synthesis in run r32 the slice has 27,726 standard
+cells (4,089 flops, 3,670.2 um2), 7% over its estimate, and the top's own
+logic has 18,918 (4,526 flops, 2,593.6 um2), 46% over. These counts replace
+the estimate. Nothing was added to the design or taken out of it to meet the
+estimate. Over both levels that is ``18,918 + 4 x 27,726 = 129,822`` cells,
+11% over the requirements' figure of about 117,000.
 
-The table counts the routed top of run r16 (``6_final.odb``), the database
-that runs r17 and r19 checked, by instance name. A unit's row holds the
-cells that synthesis made for it, scan flops and clock gates included. The
-cells that the flow added are rows of their own, wherever they sit in the
-hierarchy. Fill and decap cells (57,081), tap cells (850), end caps (7,024),
-the eight register files and the four slices are not counted.
+The table counts the top's synthesized netlist of run r32 by unit, with
+Yosys ``stat`` and the ASAP7 Liberty files. A unit's row holds every
+standard cell under its instance, clock gates and wrapper cells included.
+The eight register files and the four slices are not counted. The routed
+top has more cells, because the flow adds buffers, tie cells, the clock tree,
+and hold and repair cells, and the run records give those counts.
 
 =================================================  =======  ======  =====  ==========
-unit or added cells                                planned  cells   flops  area (um2)
+unit                                               planned  cells   flops  area (um2)
 =================================================  =======  ======  =====  ==========
-``u_ingress``                                      3,000    1,873   581    303.2
-``u_input_buffer``, without its register files              1,057   516    217.4
-``u_dealer``                                       3,500    3,595   781    562.1
-``u_rate_loop``                                    1,500    3,142   452    444.9
-``u_egress``                                       3,500    5,924   1,704  998.5
-``u_config``                                                445     161    78.5
-``u_ring``                                         1,200    873     322    162.6
-reset synchronizers (``u_core_reset_sync``,                 10      4      2.0
+``u_ingress``                                      3,000    1,950   581    267.1
+``u_input_buffer``, without its register files              1,065   516    179.3
+``u_dealer``                                       3,500    4,007   781    533.9
+``u_rate_loop``                                    1,500    3,527   452    442.1
+``u_egress``                                       3,500    6,801   1,704  938.9
+``u_config``                                                537     161    73.5
+``u_ring``                                         1,200    975     322    151.1
+reset synchronizers (``u_core_reset_sync``,                 12      4      2.1
 ``u_ring_reset_sync``)
-reset distribution and idle flag in ``nce_top``             35      5      5.5
+reset distribution and idle flag in ``nce_top``             44      5      5.7
 control and wrappers                               300
-**logic of the top's own**                         13,000   16,954  4,526  2,774.8
-tie cells                                                   536            23.4
-clock trunk and delay chain (our scripts)                   19             5.3
-clock balancing buffers (our scripts)                       180            18.4
-clock tree buffers (tree builder)                           479            125.7
-clock tree dummy loads (tree builder)                       297            41.1
-hold buffers                                                2,857          208.3
-repair buffers                                              1,329          126.4
-port buffers                                                833            61.1
-**all standard cells of the top**                           23,484  4,526  3,384.5
+**logic of the top's own**                         13,000   18,918  4,526  2,593.6
 =================================================  =======  ======  =====  ==========
 
 The estimate's ring figure covered the crossings to and from ``core_clk``,
 which the build splits into ``u_ring`` on ``ring_clk`` and ``u_config`` on
-``core_clk`` (1,318 cells together). Its 300 cells of control and wrappers
+``core_clk`` (1,512 cells together). Its 300 cells of control and wrappers
 covered the input buffer's wrappers, the reset synchronizers and the top's
-own registers, which came to 1,102. The flops column counts 4,512 scan
-flops, which is what the chains hold, and 14 synchronizer flops.
+own registers, which came to 1,121. The flops column counts the 4,512 flops
+that the scan chains hold and 14 synchronizer flops.
 
-The egress and the rate loop make most of the difference. The egress holds
-1,704 flops: a head and a skid register for packet words at each end of the
-spine (4 x 257 bits), the ``m_axis`` register and its skid register
-(2 x 258 bits), and the header registers. The rate loop keeps each slice's
-last sizing result until that slice's next block and forms the gain in a
-five-cycle pipeline of logarithms, differences and clamps, which is twice
-the logic that was estimated. The ingress came out 1,127 cells under its
-estimate. The input buffer's 516 flops are the registered read port of each
-pair (4 x 128 bits). The sign-off size check counts the same 16,954 cells
-(run r17).
+The egress and the rate loop make most of the difference, 5,328 of the
+5,918 cells over the estimate. The egress holds 1,704 flops: a head and a
+skid register for packet words at each end of the spine (4 x 257 bits), the
+``m_axis`` register and its skid register (2 x 258 bits), and the header
+registers. The rate loop keeps each slice's last sizing result until that
+slice's next block and forms the gain in a five-cycle pipeline of
+logarithms, differences and clamps, which is more than twice the logic that
+was estimated. The dealer came out 507 cells over its estimate and the
+ingress 1,050 under. The input buffer's 516 flops are the registered read
+port of each pair (4 x 128 bits).
+
+Release 1.1 adds 125 standard cells to the top (24 flops and 101 logic cells,
+in ``u_ingress``, ``u_config`` and ``u_ring``) and removes 10 in ``u_ring``,
+as an ECO on the routed top, so the table does not include them.
 
 Clocks and clock gating
 -----------------------
@@ -535,6 +541,11 @@ die 280.80 um by 231.66 um. A later RTL change needs a reason from a report, a
 review or a failing test, is given in the run record that follows it, and
 leaves these outlines as they are unless the record says why.
 
+Release 1.1, which adds the framing-error count, is made as a functional ECO
+on release 1.0's routed top. The released RTL stays frozen, and the change
+is a patch that the build applies to a copy of it, so the outlines and the
+slices are those of release 1.0.
+
 The slice is square. Its standard cells (27,866 cells, 3,684.5 um2 after
 synthesis), the extra area of the scan flops that replace the plain ones
 (298.1 um2) and its six register files (1,498.1 um2) fill 54% of the core:
@@ -599,9 +610,9 @@ by 25 um in both directions.
 Test
 ----
 
-Every core flop but the synchronizers is a scan flop. There are 8 chains per
-slice and 8 in the top, one of them on ``ring_clk``, none longer than 700
-flops and none ending on a synchronizer's first stage. Shift runs at 100 MHz
+In release 1.0 every core flop but the synchronizers is a scan flop. There
+are 8 chains per slice and 8 in the top, one of them on ``ring_clk``, none
+longer than 700 flops and none ending on a synchronizer's first stage. Shift runs at 100 MHz
 on both clocks with ``scan_en`` and ``test_mode`` high. ``test_mode`` enables
 every clock gate and bypasses the reset synchronizers. The scan ports stand in
 the RTL with outputs tied low until the flow stitches the chains.
@@ -631,6 +642,14 @@ on ``scan_in[7:0]`` and ``scan_out[7:0]``, chain 7 being the ring chain, and
 chain ``c`` of ``u_slice`` ``s`` on bit ``8 + 8s + c``. A shift therefore
 takes 600 clocks, 6 us at 100 MHz. The scan shift simulation passed through
 all 40 chains on the final netlists (run r17).
+
+Release 1.1 adds 24 flops that are on no chain: the 8 count flops in the
+ingress, 8 snapshot bits in the core-side configuration (``u_config``) and
+8 status-copy bits in the ring (``u_ring``). The ECO leaves the chains and
+the scan ports as released. The cost is that stuck-at faults on these 24
+flops, and on the 59 cells of the ECO that feed only them, are reached by
+no scan pattern. The testbench exercises them, but they have no
+manufacturing test (the integration notes, Test).
 
 Test protocol
 ~~~~~~~~~~~~~
@@ -689,3 +708,49 @@ straps over the slices are therefore every 5.4 um, with a pair on each
 slice's centre line (run r25 traced the cause, r26 signed it off). The
 worst nodes are now at ``u_slice0``'s centre line on VDD and at an
 input-buffer file on VSS.
+
+Verification
+------------
+
+The self-checking testbench (``nce_top_tb``) drives both streams and the
+ring, and judges every header, packet word and status capture against the
+reference model's results. It has twelve runs (workload, burst, idle,
+quarter, formats, backpressure, framing, core_reset, ring_reset,
+ring_config, wrap and zeros). Sign-off runs it on the RTL and on the final
+netlists, and measures its line and branch coverage and the mutants that it
+catches. The bench of release 1.1 is that of release 1.0 with the ECO's
+patch: every status capture is checked against a model of the framing-error
+count, and the framing and core_reset runs add several faults, saturation
+(300 faults read 255), a clearing load in the cycle of a fault (which reads
+1, and the bench checks at the ports that the load was taken in exactly
+that cycle), a core reset alone with a fault in the first cycle after it,
+and a ring reset alone. Release 1.1 also has a second bench,
+``nce_idle_clock_tb``, which runs the idle test and requires every slice's
+root clock to stop in its quiet stretch. It looks inside the design, which
+the main bench may not do, so sign-off counts it for mutants and coverage
+but not at a release.
+
+Five mutants of the top survive the main bench of release 1.0 (28 of 30
+caught, 17 of 20 in control logic, run r31). The second bench of release 1.1
+catches three of them, so the patched design loses two (29 of 30 and 19 of
+20 with it).
+
+=================================================  ===================================================
+surviving mutant                                   test tried, or why no check can see it
+=================================================  ===================================================
+``u_slice3`` scaler, busy term inverted            The slice's root clock gate stays open at idle and
+                                                   nothing else changes. Caught by the idle clock
+                                                   bench of release 1.1.
+``u_dealer`` wake term of slice 0 stuck at 1       As above. Caught by the idle clock bench.
+``u_dealer`` wake term of slice 1 stuck at 1       As above. Caught by the idle clock bench.
+``u_slice1`` coder, busy terms stuck at 0          Redundant. The packet buffer's busy term keeps the
+                                                   slice clock on from a job's start until its last
+                                                   word leaves, so the mutant changes no signal and no
+                                                   power. The idle clock bench passes on it.
+``u_config.u_sync_status_ack`` without reset       The core may take one extra snapshot on the edge
+                                                   before its reset takes hold. The ring sees it only
+                                                   when a ring edge falls inside that one-cycle
+                                                   request, and the copy is still within the status
+                                                   word's age bound, so no check at the ports can
+                                                   tell it from a correct capture.
+=================================================  ===================================================

@@ -47,6 +47,10 @@ r30    nce_slice   release run: signoff PASS    +19.29     0           +5.32    
 r30    nce_top     release run, routed          -          -           +21.4 GR  0         -    -
 r31    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
 r31    nce_top     release run: signoff PASS    +4.22      0           +0.79     0         0    3,797
+r32    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
+r32    nce_top     release run: signoff PASS    +4.22      0           +0.79     0         0    3,797
+r32    eco1        ECO run 1: signoff FAIL      +3.40      0           +1.39     0         0    3,813
+r32    eco1        ECO run 2: signoff PASS      +2.51      0           +0.36     0         0    3,814
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -84,3 +88,4 @@ Records
    r29_top_trunk_and_clock_eco
    r30_release_run_and_skew_step
    r31_release_run
+   r32_release_1_1

@@ -38,3 +38,23 @@ nce_top,setup_slack_ns,0.004218
 nce_top,synth_cells,18918
 nce_top,timed_endpoints,21534
 nce_top,wire_length_um,375998
+nce_top-eco1,bench_cycles,3548
+nce_top-eco1,bench_header_latency_cycles,84
+nce_top-eco1,bench_idle_end_ns,6375
+nce_top-eco1,bench_idle_start_ns,921
+nce_top-eco1,bench_load_end_ns,1636
+nce_top-eco1,bench_load_start_ns,921
+nce_top-eco1,bench_samples_per_cycle,16
+nce_top-eco1,cell_area_um2,3813.73
+nce_top-eco1,core_area_um2,63947.9
+nce_top-eco1,die_area_um2,65050.1
+nce_top-eco1,excepted_endpoints,608
+nce_top-eco1,exceptions,15
+nce_top-eco1,hold_slack_ns,0.000355
+nce_top-eco1,max_delays_ns,0.909
+nce_top-eco1,period_ns,0.909
+nce_top-eco1,power_mw,190.976
+nce_top-eco1,setup_slack_ns,0.002506
+nce_top-eco1,synth_cells,19123
+nce_top-eco1,timed_endpoints,21582
+nce_top-eco1,wire_length_um,378941

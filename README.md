@@ -12,24 +12,69 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.0. `make signoff` from an empty build folder
-(run r31) gives SIGNOFF PASS at both levels, `nce_slice` with 28 checks and
-`nce_top` with 29, and every project script passes, flat timing's 100 ps
-clock skew limit among them (97 ps on core_clk). The figures come from
-commit d69c568: the run started from 9b16a70 and was taken up twice at the
-top's final report (the stamps kept every earlier stage, whose inputs did
-not change): after the top's first sign-off failed on one output buffer's
-slew, which the final report's slew swaps (ee5d46b) now mend, and after a
-stamps fix (d69c568). Nothing is open in `signoff/pending`. Known
-weaknesses, listed in run r31: the buffer of `scan_out[23]` stands 115 um
-from its port and is mended by an LVT swap, not by placement; the top's
-hold at FF is +0.79 ps and flat timing's +0 ps; the flat skew is 3 ps
-under its limit, and its early end was not moved by the route ECO's skew
-step. The RTL is frozen (see the specification, Floorplan). The table
-gives each target with the figure that was measured and the run in `runs/`
-that gave it; bench, mutant and coverage figures are those of the sign-off
-runs named. The hand-off views are built by `make handoff` (the last step
-of `make signoff`) into `build/handoff`, from the routed databases.
+**Status.** Release 1.1 adds a framing-error count to the status word (the
+specification, Framing; the register map, Status) as a functional ECO on
+the routed top of release 1.0. The released RTL and bench stay frozen; the
+change is one patch, `eco/eco1_framing_errors.patch`, that `make eco-src`
+applies to a copy under `build/eco1/src`, and `make eco` (run by
+`make signoff` after the top's sign-off) brings the changed logic into a
+copy of the routed top as its flow variant `eco1` (`flow/eco1`).
+Run r32 built release 1.0 from an empty build folder and then the ECO
+(second ECO run, commit 8f10beb for the flow, 440c1f8 for the sign-off
+settings): `nce_top-eco1` gives SIGNOFF PASS with 30 checks (setup
++2.51 ps at SS, hold +0.36 ps at FF, 190.98 mW, IR drop 1.50% VDD and
+1.26% VSS, mutants 29 of 30 and 19 of 20), with the slices and their
+SIGNOFF PASS of release 1.0. Every project script passes on the ECO's
+top but one: flat timing reads hold at -0.1 ps at FF on `scan_in[17]` into
+`u_slice1`, a path the released top held at +0.0 ps, and that miss stands
+in `signoff/pending`. Release 1.1 is therefore not signed off in full;
+`make handoff` writes its views (run r32, on the ECO's database) and the
+integration notes list the miss. The ECO and its sign-off ran on the
+build folder of `make signoff` of 82f4aaa; one `make signoff` of this
+commit from a clean checkout, which would run all of it in one go, was
+not run.
+
+Release 1.0 stands as it was: `make signoff` still builds its databases,
+and `make handoff-1.0` writes its views. Its figures come from commit
+d69c568 (run r31) and were rebuilt unchanged by run r32, a `make signoff`
+of 82f4aaa on a fresh clone with an empty build folder: SIGNOFF PASS at
+both levels. Known weaknesses of release 1.0, listed in run r31, carry
+over to release 1.1: the buffer of `scan_out[23]` stands 115 um from its
+port and is mended by an LVT swap, not by placement, and five output ports
+leave the top with transitions over 320 ps at SS under a 10 fF load (the
+integration notes, Output port transitions); the top's hold at FF is
++0.79 ps and flat timing's +0 ps; the flat skew is 3 ps under its limit.
+The RTL is frozen (see the specification, Floorplan). The table gives each
+target with the figure that was measured and the run in `runs/` that gave
+it; bench, mutant and coverage figures are those of the sign-off runs named.
+
+The ECO's own targets, bounded before its run from the cone sizes of the
+plan (`flow/eco1/cones.py`: 101 logic cells behind the 32 new and changed
+register inputs, and the 24 new registers), are goals of
+`signoff/nce_top_eco1.toml`:
+
+| ECO target | bound | measured | run |
+|---|---|---|---|
+| cells moved | at most 0 | 0 | r32 |
+| cells added | at most 125 | 125 (101 logic cells, 24 registers) | r32 |
+| nets rerouted | at most 1,500 | 744 | r32 |
+| cells removed | (not bounded) | 10, the ring's constant capture of `shift_q[56:63]` | r32 |
+| cells resized | (not bounded) | 0 | r32 |
+| ECO sign-off | SIGNOFF PASS | PASS: 30 checks, setup +2.51 ps at SS, hold +0.36 ps at FF | r32 |
+| flat timing on the ECO's top | met at SS and FF | insertion 445 to 537 ps, skew 96 ps; hold -0.1 ps at FF (`scan_in[17]`), open | r32 |
+| other scripts on the ECO's top | pass | scan shift, four-state, SLVT 0%, gated flops 98.2%, power ratio top 10.9% and 39.4%, register-file enables pass | r32 |
+
+Surviving mutants. Release 1.0's main bench leaves five of the top's
+mutants (28 of 30, 17 of 20 in control logic): the scaler's busy term
+(`u_slice3`), the dealer's wake terms of slices 0 and 1, the coder's busy
+terms (`u_slice1`) and the missing reset of the status-acknowledge
+synchronizer in `u_config`. Release 1.1's second bench
+(`nce_idle_clock_tb`, added by the patch) requires every slice's root
+clock to stop at idle and catches the first three, whose only effect is a
+clock gate held open. The coder's busy terms are redundant with the packet
+buffer's, and the synchronizer's missing reset can cost one extra snapshot
+that no check at the ports can tell from a correct one. The specification,
+Verification, gives the reasons in full.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -39,11 +84,11 @@ of `make signoff`) into `build/handoff`, from the routed databases.
 | top sign-off | SIGNOFF PASS | PASS: 29 checks, from `make signoff` of an empty build folder | r31 |
 | setup and hold at the top | met at every corner | setup +4.22 ps at SS (func, `u_rate_loop/chosen_q[0]` to `step_value[3]`), hold +0.79 ps at FF (`s_axis_tdata[116]`) | r31 |
 | top power | - | 191.0 mW at full load over the block (signoff power, slices at 31.99 mW each) | r31 |
-| cells of the top | 13,000 planned | 18,918 after synthesis (signoff's count, slices aside) | r26, r31 |
+| cells of the top | 13,000 planned | 18,918 standard cells after synthesis, slices and register files aside | r32 |
 | clock insertion, flat | at most 600 ps at SS | 440 to 537 ps (`make flat-timing`) | r31 |
 | clock skew, flat | at most 100 ps at SS | 97 ps on core_clk, 33 ps on ring_clk | r31 |
 | flat timing slack | met at SS and FF | setup +4 ps at SS, hold +0 ps at FF (no endpoint under zero), both modes | r31 |
-| cells per slice | 26,000 planned | 27,726 after synthesis, 25,148 in sign-off's count | r26, r31 |
+| cells per slice | 26,000 planned | 27,726 standard cells after synthesis, register files aside | r32 |
 | slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r26 |
 | top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r26 |
 | SLVT share | at most 25% | 0% at both levels | r26, r31 |
@@ -70,7 +115,10 @@ The test command, which CI runs on every landing, is
 It runs the model's unit tests, checks that the committed test cases are what
 their generator writes, runs the unit benches and the four-state reset
 simulation, runs `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, takes the slice through
+lock,design,bench,coverage,mutants` on both levels, applies the ECO's patch
+to a copy (`make eco-src`) and runs `signoff run --only lock,design,bench`
+on `signoff/nce_top_eco1.toml` (the ECO's coverage and mutants run in
+`make signoff`, to keep CI near 20 minutes), takes the slice through
 global placement and holds it to its floorplan and scan targets
 (`checks/floorplan.py`), and runs `signoff run --early` on the placed slice and
 on the synthesized top.
@@ -78,8 +126,12 @@ on the synthesized top.
 `make signoff` builds both levels from a clean checkout to GDS
 (`make slice-final`, the slice's three timing views, `make top-final`, the
 top's views), runs `signoff run --record` on `signoff/nce_slice.toml` beside
-the top's build and on `signoff/nce_top.toml` after it, and then the project's own target scripts, each of
-which prints its figure and fails past its limit:
+the top's build and on `signoff/nce_top.toml` after it, then the ECO of
+release 1.1 (`make eco`) and `signoff run --record` on
+`signoff/nce_top_eco1.toml`, and then the project's own target scripts,
+each on the released top and again on the ECO's top
+(`NCE_TOP_VARIANT=eco1`) with the released slices. Each script prints its
+figure and fails past its limit:
 
 | target | script | what it reads |
 |---|---|---|
@@ -133,13 +185,50 @@ run, `NCE_*` variables and the flow's own variables by stage) and of every
 later stage, so that a stopped run is taken up where its stages still match
 and a changed route ECO script restarts the top at its ECO. The final
 report's log, which is that stage's target in the flow, goes with the final
-stage's results. `tests/stamps` checks the stage choice on a copy of the
-repository and that a broken stamp file stops it.
+stage's results. The requirements put tests of build scripts out of
+scope, so `flow/stamps.py` has no test of its own.
+
+## The functional ECO of release 1.1
+
+`make eco` (`flow/eco1/run.sh`) works on a copy of the released top's
+`6_final.odb` as the top's flow variant `eco1`, on 14 threads:
+
+1. synthesis of the patched copy with the released settings, whose netlist
+   is the equivalence reference (`files.synth` of the ECO's sign-off);
+2. the plan (`flow/eco1/cones.py`): the released and the new synthesized
+   netlists and the routed database are dumped flat
+   (`netlist_dump.tcl`), both netlists' logic is simulated on the same
+   4,096 random vectors at its registers, macros and ports, and every
+   register input that is new or whose value differs takes the new
+   netlist's fan-in cone into the database, its leaves tied to the
+   database's nets of the same registers; logic that nothing reads
+   afterwards is removed;
+3. the edit session (`eco_apply.tcl`): fill comes out, the cones' cells are
+   created and placed in free rows near their logic with every start cell
+   locked, each new register joins the leaf clock net of the registers that
+   share its clock gate nearest its data (two new registers a leaf at
+   most), and detailed route runs again on the touched nets and those of
+   the cells beside the new ones; a pin that loses its access point
+   (DRT-1231) has its net routed afresh in a second attempt;
+4. repair on the new cells' paths on extracted parasitics
+   (`eco_repair.tcl`, LVT swaps only), then the released top's final
+   report steps (layer resistances, slew swaps, final names), GDS and the
+   three timing views, each written as the released top's are.
+
+The two syntheses differ beyond the patch (the rate loop came out
+restructured with no change to its RTL), which is why the plan compares
+values rather than structure; sign-off's equivalence check of the final
+netlist against the new netlist proves what the simulation suggests. The
+24 new registers are plain flops on no scan chain, since the chains and
+scan ports stay as released (the integration notes, Test).
 
 ## Hand-off views
 
-`make handoff`, the last step of `make signoff`, writes `build/handoff` from
-the routed databases, their abstracts and the sign-off runs: for each level
+`make handoff`, the last step of `make signoff`, writes release 1.1's views
+into `build/handoff` (the ECO's top from `build/signoff/nce_top-eco1`, the
+released slice), and `make handoff-1.0` writes release 1.0's into
+`build/handoff-1.0` (the released top). Both come from the routed
+databases, their abstracts and the sign-off runs: for each level
 GDS (the top's with its slices merged), the LEF abstract with its supply
 pins (the slice's M6 straps, the top's M8 and M9 meshes), Liberty at SS, TT
 and FF with the clock port's insertion, the final netlist and a netlist with
