@@ -240,6 +240,34 @@ foreach item $upsized {
   puts [format "ECO drive: %s from %s to %s, its net spans %.1f um" {*}$item]
 }
 
+# Cells of the released top that take a slower twin in place, for hold
+# (NCE_ECO_RESIZE: lines of cell, new master and reason). The twin may be
+# no wider than the cell, so that nothing moves; its nets are routed again.
+set resized {}
+if {[info exists ::env(NCE_ECO_RESIZE)] && $::env(NCE_ECO_RESIZE) ne ""} {
+  set resize_file [open $::env(NCE_ECO_RESIZE)]
+  foreach line [split [read $resize_file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign $line name master_name
+    set inst [eco_inst $name]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "eco_apply: no master $master_name for $name" }
+    set old [$inst getMaster]
+    if {[$master getWidth] > [$old getWidth] || [$master getHeight] != [$old getHeight]} {
+      error "eco_apply: $master_name is wider or taller than [$old getName] of $name"
+    }
+    set before [$inst getLocation]
+    if {![$inst swapMaster $master]} { error "eco_apply: $name does not take $master_name" }
+    if {[$inst getLocation] ne $before} { error "eco_apply: $name moved when it took $master_name" }
+    lappend resized [list $name [$old getName] $master_name]
+  }
+  close $resize_file
+}
+foreach item $resized {
+  puts [format "ECO resize: %s from %s to %s, in place" {*}$item]
+}
+
 # Only the new cells move
 global_connect
 set core [$block getCoreArea]
@@ -287,6 +315,11 @@ proc eco_strip_inst {inst} {
 }
 foreach item $eco_connect {
   eco_strip_net [[[eco_inst [lindex $item 0]] findITerm [lindex $item 1]] getNet]
+}
+foreach item $resized {
+  foreach iterm [[eco_inst [lindex $item 0]] getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} { eco_strip_net [$iterm getNet] }
+  }
 }
 dict for {name inst} $added {
   foreach iterm [$inst getITerms] { eco_strip_net [$iterm getNet] }

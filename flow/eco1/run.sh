@@ -57,7 +57,8 @@ for attempt in 1 2 3; do
   log=$logs/6_eco_apply_$attempt.log
   if orfs run RUN_SCRIPT=$root/flow/eco1/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply_$attempt \
       NCE_ECO_START=../base/6_final.odb NCE_ECO_PLAN=$root/$results/6_eco_plan.tcl \
-      NCE_ECO_EXTRA_PINS=$root/$pins NCE_ECO_FULL_ROUTE=$((attempt == 3)) NCE_ECO_DRIVE_SPAN_UM=20 > /dev/null \
+      NCE_ECO_EXTRA_PINS=$root/$pins NCE_ECO_FULL_ROUTE=$((attempt == 3)) NCE_ECO_DRIVE_SPAN_UM=20 \
+      NCE_ECO_RESIZE=$root/flow/eco1/resize.txt > /dev/null \
       && test -s $results/6_1_fill.odb; then
     break
   fi
