@@ -19,11 +19,11 @@ figures.
 
 Release 1.1 adds the framing-error count (the register map, Status) as a
 functional ECO on release 1.0's routed top, with the slice unchanged. Its
-top signs off (``nce_top-eco1``, SIGNOFF PASS, 30 checks, setup +2.51 ps at
-SS and hold +0.36 ps at FF, run r32), and the project's scripts pass on it
-but flat timing, which reads hold at -0.1 ps at FF on ``scan_in[17]`` into
-``u_slice1`` (Open items). Its ports, pins, outline, placement of every
-released cell and clock tree are those of release 1.0, so the LEF
+top signs off (``nce_top-eco1``, SIGNOFF PASS, 31 checks, setup +2.51 ps at
+SS and hold +0.65 ps at FF, run r33), and the project's scripts pass on it,
+flat timing included (hold +0.7 ps at FF, run r33). Its ports, pins,
+outline, placement of every released cell (one port buffer takes a hold
+cell in place) and clock tree are those of release 1.0, so the LEF
 abstract and the pin budgets are unchanged; the Liberty views are written
 again from the ECO's database. ``make handoff`` writes release 1.1's
 views and ``make handoff-1.0`` release 1.0's. What was not checked, and
@@ -482,17 +482,19 @@ Open items and what was not checked
        d69c568 (stage stamps), its earlier stages kept by content
      - r31
    * - release 1.1 flat hold
-     - flat timing of the ECO's top reads hold at -0.1 ps at FF in both
-       modes on ``scan_in[17]`` through ``u_slice1``'s input hold buffers
-       to ``u_packet_buffer/pkt_data[46]/SI``; the ECO moved the port's
-       launch clock and the slice's capture clock each about 2.5 ps later.
-       Not fixed (``signoff/pending``)
-     - r32
+     - run r32's ECO left flat hold at -0.1 ps at FF on ``scan_in[17]``
+       into ``u_slice1``; the ECO now gives that port's buffer
+       (``input1069``) the hold cell ``HB2xp67`` in place, and flat timing
+       passes with +0.7 ps at FF (``s_axis_tdata[116]``). ``HB2xp67`` is a
+       cell that the flow otherwise does not use
+     - r33
    * - top hold margins
-     - hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``), +0 ps in
-       flat timing (``scan_in[17]`` into ``u_slice1``, no endpoint under
-       zero); flat core_clk skew 97 ps against 100 ps
-     - r31
+     - release 1.0: hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``),
+       +0 ps in flat timing (``scan_in[17]`` into ``u_slice1``, no
+       endpoint under zero); flat core_clk skew 97 ps against 100 ps.
+       Release 1.1: +0.65 ps in sign-off, +0.7 ps flat
+       (``s_axis_tdata[116]``), flat skew 96 ps
+     - r31, r33
    * - output-port transitions
      - Five output ports leave the top over 320 ps at SS into 10 fF, the
        worst ``scan_out[23]`` at 402 ps (see Output port transitions). Its

@@ -19,20 +19,21 @@ change is one patch, `eco/eco1_framing_errors.patch`, that `make eco-src`
 applies to a copy under `build/eco1/src`, and `make eco` (run by
 `make signoff` after the top's sign-off) brings the changed logic into a
 copy of the routed top as its flow variant `eco1` (`flow/eco1`).
-Run r32 built release 1.0 from an empty build folder and then the ECO
-(second ECO run, commit 8f10beb for the flow, 440c1f8 for the sign-off
-settings): `nce_top-eco1` gives SIGNOFF PASS with 30 checks (setup
-+2.51 ps at SS, hold +0.36 ps at FF, 190.98 mW, IR drop 1.50% VDD and
-1.26% VSS, mutants 29 of 30 and 19 of 20), with the slices and their
-SIGNOFF PASS of release 1.0. Every project script passes on the ECO's
-top but one: flat timing reads hold at -0.1 ps at FF on `scan_in[17]` into
-`u_slice1`, a path the released top held at +0.0 ps, and that miss stands
-in `signoff/pending`. Release 1.1 is therefore not signed off in full;
-`make handoff` writes its views (run r32, on the ECO's database) and the
-integration notes list the miss. The ECO and its sign-off ran on the
-build folder of `make signoff` of 82f4aaa; one `make signoff` of this
-commit from a clean checkout, which would run all of it in one go, was
-not run.
+The ECO's figures come from run r33, `make eco` of d0452b8 on the
+release 1.0 build of run r32: `nce_top-eco1` gives SIGNOFF PASS with 31
+checks (setup +2.51 ps at SS, hold +0.65 ps at FF, 190.98 mW, IR drop
+1.50% VDD and 1.26% VSS, mutants 29 of 30 and 19 of 20), with the slices
+and their SIGNOFF PASS of release 1.0, and every project script passes on
+the ECO's top, flat timing included (hold +0.7 ps at FF). Run r32's ECO
+(its second run) had left flat hold at -0.1 ps at FF on `scan_in[17]` into
+`u_slice1`; the ECO now gives that port's buffer `input1069` the hold cell
+`HB2xp67` in place (`flow/eco1/resize.txt`), which reads +14.6 ps on that
+path in an STA trial. `make handoff` writes release 1.1's views (run r33).
+One `make signoff` of this commit's parent from a clean checkout (run r33)
+was started at the beginning of the session and had reached only the
+steps the run record names when this commit was written; release 1.1's
+figures above therefore come from the ECO on run r32's build folder, whose
+released top that clean run rebuilds (r33 record, part 2).
 
 Release 1.0 stands as it was: `make signoff` still builds its databases,
 and `make handoff-1.0` writes its views. Its figures come from commit
@@ -43,7 +44,9 @@ over to release 1.1: the buffer of `scan_out[23]` stands 115 um from its
 port and is mended by an LVT swap, not by placement, and five output ports
 leave the top with transitions over 320 ps at SS under a 10 fF load (the
 integration notes, Output port transitions); the top's hold at FF is
-+0.79 ps and flat timing's +0 ps; the flat skew is 3 ps under its limit.
++0.79 ps and flat timing's +0 ps (release 1.1: +0.65 ps and +0.7 ps, on
+`s_axis_tdata[116]`); the flat skew is 3 ps under its limit (4 ps in
+release 1.1).
 The RTL is frozen (see the specification, Floorplan). The table gives each
 target with the figure that was measured and the run in `runs/` that gave
 it; bench, mutant and coverage figures are those of the sign-off runs named.
@@ -55,14 +58,14 @@ register inputs, and the 24 new registers), are goals of
 
 | ECO target | bound | measured | run |
 |---|---|---|---|
-| cells moved | at most 0 | 0 | r32 |
-| cells added | at most 125 | 125 (101 logic cells, 24 registers) | r32 |
-| nets rerouted | at most 1,500 | 744 | r32 |
-| cells removed | (not bounded) | 10, the ring's constant capture of `shift_q[56:63]` | r32 |
-| cells resized | (not bounded) | 0 | r32 |
-| ECO sign-off | SIGNOFF PASS | PASS: 30 checks, setup +2.51 ps at SS, hold +0.36 ps at FF | r32 |
-| flat timing on the ECO's top | met at SS and FF | insertion 445 to 537 ps, skew 96 ps; hold -0.1 ps at FF (`scan_in[17]`), open | r32 |
-| other scripts on the ECO's top | pass | scan shift, four-state, SLVT 0%, gated flops 98.2%, power ratio top 10.9% and 39.4%, register-file enables pass | r32 |
+| cells moved | at most 0 | 0 | r33 |
+| cells added | at most 125 | 125 (101 logic cells, 24 registers) | r33 |
+| nets rerouted | at most 1,500 | 735 | r33 |
+| cells removed | (not bounded) | 10, the ring's constant capture of `shift_q[56:63]` | r33 |
+| cells resized | (not bounded) | 1, the port buffer of `scan_in[17]` to a hold cell in place | r33 |
+| ECO sign-off | SIGNOFF PASS | PASS: 31 checks, setup +2.51 ps at SS, hold +0.65 ps at FF | r33 |
+| flat timing on the ECO's top | met at SS and FF | setup +3 ps at SS, hold +0.7 ps at FF (`s_axis_tdata[116]`), insertion 445 to 541 ps, skew 96 ps; passes | r33 (r32: hold -0.1 ps) |
+| other scripts on the ECO's top | pass | scan shift, four-state, SLVT 0%, gated flops 98.2%, power ratio top 10.9% and 39.4%, register-file enables pass | r33 |
 
 Surviving mutants. Release 1.0's main bench leaves five of the top's
 mutants (28 of 30, 17 of 20 in control logic): the scaler's busy term
@@ -207,9 +210,11 @@ scope, so `flow/stamps.py` has no test of its own.
    created and placed in free rows near their logic with every start cell
    locked, each new register joins the leaf clock net of the registers that
    share its clock gate nearest its data (two new registers a leaf at
-   most), and detailed route runs again on the touched nets and those of
-   the cells beside the new ones; a pin that loses its access point
-   (DRT-1231) has its net routed afresh in a second attempt;
+   most), the cells of `flow/eco1/resize.txt` take a slower twin of no
+   greater width in place (a hold fix, each with its reason), and
+   detailed route runs again on the touched nets and those of the cells
+   beside the new ones; a pin that loses its access point (DRT-1231) has
+   its net routed afresh in a second attempt;
 4. repair on the new cells' paths on extracted parasitics
    (`eco_repair.tcl`, LVT swaps only), then the released top's final
    report steps (layer resistances, slew swaps, final names), GDS and the
