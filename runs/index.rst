@@ -51,6 +51,7 @@ r32    nce_slice   release run: signoff PASS    +19.29     0           +5.32    
 r32    nce_top     release run: signoff PASS    +4.22      0           +0.79     0         0    3,797
 r32    eco1        ECO run 1: signoff FAIL      +3.40      0           +1.39     0         0    3,813
 r32    eco1        ECO run 2: signoff PASS      +2.51      0           +0.36     0         0    3,814
+r33    eco1        ECO run 3 (hold cell): PASS  +2.51      0           +0.65     0         0    3,814
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -89,3 +90,4 @@ Records
    r30_release_run_and_skew_step
    r31_release_run
    r32_release_1_1
+   r33_eco_hold_and_release_run
