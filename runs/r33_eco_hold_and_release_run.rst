@@ -140,7 +140,57 @@ and its sign-off::
 Part 2: make signoff from a clean checkout
 ------------------------------------------
 
-PART2
+``make signoff`` in a fresh clone of 60361bd with an empty build folder
+(``/var/cache/scheelite/r33``), started at 21:29 at the session's start,
+after ``.ci/install``. The clone was fast-forwarded to 7b504d4 at 23:15
+and to 7d3fee7 at 23:44, while the top was being built and
+before the ECO's step. Those commits change only the ECO's scripts
+(``flow/eco1``), ``signoff/pending`` and documents; no file that the steps
+before the ECO read changed (``checks/signoff.sh``, the Makefile, the
+released flow, constraints and sign-off settings are as at 60361bd). The
+ECO and everything after it therefore ran from 7d3fee7's files. Its steps
+(``build/signoff_steps``) when this record was written::
+
+   PASS  stamps (0 stage results removed)
+   PASS  slice_gds (3285 s)
+   PASS  slice_views (59 s)
+   PASS  top_grt (1803 s)
+   PASS  top_gds (8085 s)
+   PASS  top_views (63 s)
+   PASS  slice_picture (7 s)
+   PASS  top_picture (10 s)
+   PASS  slice_signoff (0 s)
+   PASS  top_signoff (1357 s)
+   PASS  eco (2705 s)
+   PASS  eco_signoff (1384 s)
+   PASS  scan_shift (144 s)
+
+Release 1.0 came out as in r31 and r32: the slice SIGNOFF PASS, 28 checks,
+setup +19.29 ps at SS, hold +5.32 ps at TT; the top SIGNOFF PASS, 29
+checks, setup +4.218 ps at SS, hold +0.787 ps at FF, 190.96 mW, 18,918
+cells after synthesis. The routed top's DEF and final netlist are byte for
+byte those of r32, and its SPEF differs only in its date line, so the ECO
+of part 1, which started from r32's routed top, started from the same
+database as this run's ECO.
+
+The ECO's step (``make eco`` from 7d3fee7's files, 14 threads) took
+2,705 s, its detailed route 2,232 s on its first attempt, with the same
+violation counts as part 1 (2,219, 474, 418, 32, 3, 3, 0). Its final
+netlist and DEF are byte for byte those of part 1, and its SPEF differs
+only in its date line. Its sign-off (``--record``)::
+
+   SIGNOFF PASS nce_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: ... synth_cells=19123 ... cell_area_um2=3813.7 wire_length_um=3.7894e+05 power_mw=190.98
+            period_ns=0.909 setup_slack_ns=0.002506 hold_slack_ns=0.000651 timed_endpoints=21582
+
+which wrote the ECO's rows of ``runs/signoff.csv`` again (hold 0.000651 ns
+in place of r32's 0.000355, wire 378,940 um in place of 378,941). One
+``make signoff`` from a clean checkout thus gave SIGNOFF PASS at
+``nce_slice``, ``nce_top`` and ``nce_top-eco1``. Its remaining steps (the
+project's scripts on both tops, the drop maps and ``make handoff``) were
+still running when this record was written, and the session's work landed
+before they ended, so they are not counted here; on the same ECO database
+(part 1) every script passed and the hand-off was written.
 
 Figures before and after
 ------------------------
@@ -171,7 +221,14 @@ writes instead of judging (r32: 30 and ``record`` not applicable).
 What was not run or not met
 ---------------------------
 
-NOTRUN
+- Run r33's ``make signoff`` from a clean checkout ended, for this record,
+  after the steps listed in part 2; its scripts on both tops and its
+  hand-off did not finish before the work landed. They passed on the
+  byte-identical ECO database of part 1, and on the released top in r31
+  and r32.
+- The ``make signoff`` of part 2 began at 60361bd and took up 7b504d4 and
+  7d3fee7 by fast-forward before its ECO step, rather than starting at
+  the final commit.
 - The top's hold margins stay thin: +0.65 ps at FF in sign-off and +0.7 ps
   flat, both on the released path ``s_axis_tdata[116]``.
 - The ECO's route still takes about 50 minutes for 387 nets.

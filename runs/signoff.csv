@@ -50,11 +50,11 @@ nce_top-eco1,core_area_um2,63947.9
 nce_top-eco1,die_area_um2,65050.1
 nce_top-eco1,excepted_endpoints,608
 nce_top-eco1,exceptions,15
-nce_top-eco1,hold_slack_ns,0.000355
+nce_top-eco1,hold_slack_ns,0.000651
 nce_top-eco1,max_delays_ns,0.909
 nce_top-eco1,period_ns,0.909
 nce_top-eco1,power_mw,190.976
 nce_top-eco1,setup_slack_ns,0.002506
 nce_top-eco1,synth_cells,19123
 nce_top-eco1,timed_endpoints,21582
-nce_top-eco1,wire_length_um,378941
+nce_top-eco1,wire_length_um,378940

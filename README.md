@@ -29,11 +29,16 @@ the ECO's top, flat timing included (hold +0.7 ps at FF). Run r32's ECO
 `u_slice1`; the ECO now gives that port's buffer `input1069` the hold cell
 `HB2xp67` in place (`flow/eco1/resize.txt`), which reads +14.6 ps on that
 path in an STA trial. `make handoff` writes release 1.1's views (run r33).
-One `make signoff` of this commit's parent from a clean checkout (run r33)
-was started at the beginning of the session and had reached only the
-steps the run record names when this commit was written; release 1.1's
-figures above therefore come from the ECO on run r32's build folder, whose
-released top that clean run rebuilds (r33 record, part 2).
+Run r33 also ran `make signoff` from a fresh clone with an empty build
+folder (started at 60361bd and fast-forwarded to 7d3fee7 before its ECO
+step; the commits between change only the ECO's scripts, the pending list
+and documents): the slice and the top gave SIGNOFF PASS with release
+1.0's figures, its ECO wrote a netlist, DEF and SPEF byte for byte those
+of the ECO above, and `nce_top-eco1` gave SIGNOFF PASS with the figures above. So one
+`make signoff` from a clean checkout gives SIGNOFF PASS at all three. That
+run's project scripts on both tops and its hand-off had not all run when
+this commit was written; on the same ECO database they pass (above). The run record of
+r33 gives each step.
 
 Release 1.0 stands as it was: `make signoff` still builds its databases,
 and `make handoff-1.0` writes its views. Its figures come from commit
