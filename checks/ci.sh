@@ -27,11 +27,10 @@ step model python3 -m unittest discover -s model -p 'test_*.py'
 step cases cases_unchanged
 step unit_coding bash tests/unit/run.sh
 step unit_scaler bash tests/unit/run_scaler.sh
+step unit_port_transitions python3 -m unittest tests/unit/test_port_transitions.py
 step four_state bash tests/four_state/run.sh
 step slice_function signoff_step signoff/nce_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice
 step top_function signoff_step signoff/nce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
-step eco_source make eco-src
-step eco_function signoff_step signoff/nce_top_eco1.toml --only lock,design,bench --out build/ci/signoff_eco1
 step slice_placement make slice-global-place
 step slice_floorplan_targets openroad -python -exit -no_splash checks/floorplan.py nce_slice "$placed" flow/nce_slice/config.mk
 step slice_early signoff_step signoff/nce_slice.toml --early "$placed" --out build/ci/early_slice

@@ -1,6 +1,6 @@
 # Top variant that a check judges, sourced by the checks with root set.
-# NCE_TOP_VARIANT names a flow variant of the top (eco1), whose patched RTL
-# and bench `make eco-src` copies to build/VARIANT/src; the default, base, is
+# NCE_TOP_VARIANT names a flow variant of the top, whose own RTL and bench
+# stand in build/VARIANT/src; the default, base, is
 # the released top. The slices are the released ones in every variant.
 
 # select_variant LABEL sets variant, top_results, slice_results, source_root and outputs

@@ -511,9 +511,22 @@ def run_framing():
     stream.rows(gauss(rng, loud), INT32, count=20, tlast_at=19)
     for _ in range(4):
         stream.block(gauss(rng, loud), FP32)
+
+    # clean blocks in flight over a ring reset
     clean_from = len(block_starts(stream.beats))
     for _ in range(4):
         stream.block(gauss(rng, loud), FP32)
+
+    # 300 blocks of one beat with tlast, to saturate the framing-error count
+    saturation_from = len(block_starts(stream.beats))
+    for _ in range(300):
+        stream.rows(gauss(rng, loud), FP32, count=1, tlast_at=0)
+
+    # beat 15 without tlast, taken in the cycle of a clearing load, and a
+    # dropped beat with tlast after it
+    coincident_beat = len(stream.beats) + 15
+    stream.rows(gauss(rng, loud), FP32, count=17, tlast_at=16)
+    tail_from = len(block_starts(stream.beats))
 
     # every version and ending of the token stream, each on all four slices
     for version in range(4):
@@ -524,21 +537,45 @@ def run_framing():
         stream.block(ints(rng.integers(-2**31, 2**31, SAMPLES)), INT32)
 
     a = settings(ginit=gain, gmin=gain, gmax=gain, first=9)
-    blocks = write_run("framing", stream, [a], gain, gain, events=(0, clean_from, 0))
-    if any(error for _, _, error in blocks[clean_from:]):
-        raise AssertionError("framing: the clean tail has a framing error")
+    blocks = write_run("framing", stream, [a], gain, gain,
+                       events=(saturation_from, clean_from, coincident_beat))
+    errors = [error for _, _, error in blocks]
+    if any(errors[clean_from:saturation_from]) or any(errors[tail_from:]):
+        raise AssertionError("framing: a clean stretch has a framing error")
+    if not all(errors[saturation_from:tail_from]):
+        raise AssertionError("framing: a saturation block has no framing error")
 
 
 def run_core_reset():
     stream = Stream(18)
-    for _ in range(40):
-        stream.block(gauss(stream.rng), FP32)
-    reset_beat = 24 * BEATS + 7
+    rng = stream.rng
+    events = []
+    for n in range(40):
+
+        # updates at the first beats of blocks 3 and 20
+        if n in (3, 20):
+            events.append(len(stream.beats))
+
+        # Two framing errors, an early tlast and a missing one, before the
+        # core reset. The reset comes with beat 7 of block 24 next, which
+        # carries tlast, so after the reset that beat alone is a block with
+        # an early tlast.
+        if n == 1:
+            stream.rows(gauss(rng), FP32, count=4, tlast_at=3)
+        elif n == 2:
+            stream.rows(gauss(rng), FP32, count=17, tlast_at=16)
+        elif n == 24:
+            reset_beat = len(stream.beats) + 7
+            stream.rows(gauss(rng), FP32, count=8, tlast_at=7)
+        else:
+            stream.block(gauss(rng), FP32)
     a = settings(ginit=136, gmin=136, gmax=136, first=100)
     b = settings(vmask=0x2, ginit=137, gmin=137, gmax=137, first=200)
     c = settings(vmask=0xD, shift=1, ginit=150, gmin=136, gmax=167, first=300)
-    write_run("core_reset", stream, [a, b, c], 136, 167,
-              events=(reset_beat, 3 * BEATS, 20 * BEATS), reset_beat=reset_beat)
+    blocks = write_run("core_reset", stream, [a, b, c], 136, 167,
+                       events=(reset_beat, events[0], events[1]), reset_beat=reset_beat)
+    if [error for _, _, error in blocks].count(True) != 3:
+        raise AssertionError("core_reset: expected two framing errors before the reset and one after")
 
 
 def run_ring_reset():
