@@ -24,8 +24,8 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final eco-src eco handoff-1.0 \
-  signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture eco-routed-picture clean-slice clean-top
+  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final release-1.0 release-1.1 port-transitions port-cells cell-count \
+  signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
 
@@ -101,35 +101,23 @@ top-abstract: $(TOP_VIEWS)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CONSTRAINTS ?= $(CURDIR)/constraints
 
-# Releases: the top's flow variant, its sign-off configuration and run, and
-# the folder. Release 1.1 is the ECO on the top of release 1.0, with the
-# slice of release 1.0.
 handoff: HANDOFF ?= $(BUILD)/handoff
-handoff: HANDOFF_RELEASE = 1.1
-handoff: HANDOFF_TOP_VARIANT = eco1
-handoff: HANDOFF_TOP_CONFIG = signoff/nce_top_eco1.toml
-handoff: HANDOFF_TOP_RUN = nce_top-eco1
-handoff-1.0: HANDOFF ?= $(BUILD)/handoff-1.0
-handoff-1.0: HANDOFF_RELEASE = 1.0
-handoff-1.0: HANDOFF_TOP_VARIANT = base
-handoff-1.0: HANDOFF_TOP_CONFIG = signoff/nce_top.toml
-handoff-1.0: HANDOFF_TOP_RUN = nce_top
+handoff: HANDOFF_RELEASE = 1.2
 
-handoff_top_results = $(BUILD)/nce_top/results/asap7/nce_top/$(HANDOFF_TOP_VARIANT)
 handoff_level = HANDOFF_RUN=$(HANDOFF_SIGNOFF)/$(4) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
   HANDOFF_INPUTS="results/asap7/nce_slice/base/=$(SLICE_RESULTS) \
-  results/asap7/nce_top/$(HANDOFF_TOP_VARIANT)/=$(handoff_top_results) \
+  results/asap7/nce_top/base/=$(TOP_RESULTS) \
   constraints/=$(HANDOFF_CONSTRAINTS)" FLOW_HOME=$(FLOW_HOME) \
   bash flow/handoff/level.sh $(1) $(2) $(HANDOFF).partial $(3)
 
-handoff handoff-1.0:
+handoff:
 	rm -rf $(HANDOFF).partial
 	$(call handoff_level,nce_slice,$(SLICE_RESULTS),M6,nce_slice)
-	$(call handoff_level,nce_top,$(handoff_top_results),M8 M9,$(HANDOFF_TOP_RUN))
+	$(call handoff_level,nce_top,$(TOP_RESULTS),M8 M9,nce_top)
 	$(PYTHON) flow/handoff/notes.py $(HANDOFF).partial $(HANDOFF_RELEASE) \
-	  $(HANDOFF_SIGNOFF)/nce_slice $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)
+	  $(HANDOFF_SIGNOFF)/nce_slice $(HANDOFF_SIGNOFF)/nce_top
 	$(PYTHON) flow/handoff/ir_report.py $(HANDOFF).partial signoff/nce_slice.toml $(HANDOFF_SIGNOFF)/nce_slice \
-	  $(HANDOFF_TOP_CONFIG) $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)
+	  signoff/nce_top.toml $(HANDOFF_SIGNOFF)/nce_top
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF).partial $(HANDOFF)
 
@@ -254,31 +242,35 @@ top-route: top-grt
 top-final: top-route
 	$(call orfs,nce_top) finish
 
-# Release 1.1: the framing-error count as a functional ECO on the routed top
-# of release 1.0. The released RTL and bench stay as they are; the ECO's
-# change is one patch, applied to a copy whose design file points at it.
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCH := eco/eco1_framing_errors.patch
+# Output transitions of the top at SS under 10 fF, in its hand-off view and
+# at the ports of the routed top with their wires, both run before the verdict
+port-transitions:
+	status=0; \
+	$(PYTHON) checks/port_transitions.py $(BUILD)/handoff/nce_top/nce_top_SS.lib || status=1; \
+	PORT_DATABASE=$(TOP_RESULTS)/6_final.odb PORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  PORT_SDC=constraints/nce_top_func.sdc PORT_SLICE_LIB=$(SLICE_RESULTS)/nce_slice_slow.lib FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit checks/port_transitions.tcl || status=1; \
+	exit $$status
 
-eco-src:
-	rm -rf $(ECO1_SRC).partial
-	mkdir -p $(ECO1_SRC).partial
-	cp -r rtl tb tests design.json $(ECO1_SRC).partial/
-	patch -s -p1 -d $(ECO1_SRC).partial < $(ECO1_PATCH)
-	sed -i 's#"\(rtl\|tb\|tests\)/#"build/eco1/src/\1/#' $(ECO1_SRC).partial/design.json
-	rm -rf $(ECO1_SRC)
-	mv $(ECO1_SRC).partial $(ECO1_SRC)
+# Port buffers next to their pins on the routed top
+port-cells:
+	openroad -python -exit -no_splash checks/port_cells.py $(TOP_RESULTS)/6_final.odb
 
-# The ECO as the top's flow variant eco1, on 14 threads (flow/eco1/run.sh):
-# synthesis of the patched copy, its cones brought into a copy of the routed
-# top, route, repair, final report, GDS and views
-ECO1_RTL := $(addprefix $(ECO1_SRC)/rtl/,$(shell grep -o 'nce_[a-z0-9_]*\.sv' flow/nce_top/config.mk))
-ECO1_THREADS := 14
+# Standard cells of the top by unit, at synthesis and after route
+cell-count:
+	openroad -python -exit -no_splash flow/cell_count.py $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/6_final.odb
 
-eco: eco-src $(TOP_RESULTS)/6_final.odb
-	ECO_ORFS='$(call orfs,nce_top) FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS)' \
-	  ECO_RTL='$(ECO1_RTL)' ECO_LIBERTY=$(FLOW_HOME)/platforms/asap7/lib/NLDM bash flow/eco1/run.sh
+# Earlier releases, each rebuilt from its own commit in a clone under
+# build/: its make signoff, then its make handoff
+RELEASE_COMMIT_1.0 := 82f4aaa
+RELEASE_COMMIT_1.1 := 86de4b9
+
+release-1.0 release-1.1: release-%:
+	rm -rf $(BUILD)/release-$*
+	git clone -q --no-checkout $(CURDIR) $(BUILD)/release-$*
+	git -C $(BUILD)/release-$* checkout -q $(RELEASE_COMMIT_$*)
+	$(MAKE) -C $(BUILD)/release-$* signoff
+	$(MAKE) -C $(BUILD)/release-$* handoff
 
 # Supply feed points under the top's bumps, for signoff's drop analysis
 bump-sources: top-floorplan
@@ -312,8 +304,3 @@ slice-routed-picture:
 top-routed-picture:
 	mkdir -p $(BUILD)/picture $(PICTURES)
 	$(call picture,$(TOP_RESULTS)/6_final.odb,nce_top_routed,700,$(SLICE_RESULTS)/nce_slice.lef)
-
-eco-routed-picture:
-	mkdir -p $(BUILD)/picture $(PICTURES)
-	$(call picture,$(BUILD)/nce_top/results/asap7/nce_top/eco1/6_final.odb,nce_top_eco1_routed,700,$(SLICE_RESULTS)/nce_slice.lef)
-

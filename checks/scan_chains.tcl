@@ -59,9 +59,21 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Every flop and latch of the level must be a scan flop on a chain, but
+# for the synchronizers' flops with asynchronous set or reset, which the
+# kit has no scan flop for
 set scan_flops 0
+set synchronizers 0
+set unscanned {}
 foreach inst [$block getInsts] {
-  incr scan_flops [string match SDFH* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+  } elseif {[string match DFFASR* $master]} {
+    incr synchronizers
+  } elseif {[regexp {^(ASYNC_)?DFF|^SDF|^DHL|^DLL} $master]} {
+    lappend unscanned "[$inst getName] ($master)"
+  }
 }
 
 # Each chain is walked from its scan_out port back to a scan_in port. Every
@@ -143,11 +155,15 @@ while {[set scan_out [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
   incr chain
 }
 
+if {[llength $unscanned] > 0} {
+  puts "FAIL  $level holds [llength $unscanned] flops or latches that are no scan flop: [join [lrange $unscanned 0 9] {, }]"
+  incr failures
+}
 if {$chained != $scan_flops} {
   puts "FAIL  $level chains hold $chained of its $scan_flops scan flops"
   incr failures
 }
-puts "Scan: $level, $chain chains, $chained of $scan_flops own scan flops chained, longest $longest"
+puts "Scan: $level, $chain chains, $chained of $scan_flops own scan flops chained, longest $longest, [llength $unscanned] other flops, $synchronizers synchronizer flops"
 
 set table [open $::env(SCAN_TABLE) w]
 puts $table "# chain clock flops inversions own start"

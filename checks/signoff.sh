@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Both levels to GDS, the top's ECO of release 1.1, signoff on each, and the
-# project's own target scripts on the released top and on the ECO's
+# Both levels to GDS, signoff on each, the project's own target scripts and
+# the hand-off views
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,7 +11,6 @@ source checks/steps.sh
 
 slice=build/nce_slice/results/asap7/nce_slice/base
 top=build/nce_top/results/asap7/nce_top/base
-eco=build/nce_top/results/asap7/nce_top/eco1
 
 # Stage reuse by content: a build folder left by a stopped run is taken up
 # where its stages still match the committed files (flow/stamps.py)
@@ -53,34 +52,22 @@ wait $slice_signoff
 step slice_signoff bash -c "cat $logs/slice_signoff_run.log && exit \$(cat $logs/slice_signoff_run.status)"
 step top_signoff signoff run signoff/nce_top.toml -j 8 --record
 
-# Release 1.1: the functional ECO on the routed top, as its flow variant
-# eco1, and its sign-off. The ECO starts only from a routed top, since its
-# rule would otherwise start a failed top again.
-step eco bash -c "test -s $top/6_final.odb && make eco"
-step eco_signoff signoff run signoff/nce_top_eco1.toml -j 8 --record
-
-# Own target scripts, each on the released top and then on the ECO's top
-# with the released slices
+# Own target scripts
 step scan_shift make scan-shift SCAN_SHIFT_STAGE=6_final
-step eco_scan_shift env NCE_TOP_VARIANT=eco1 bash checks/scan_shift.sh nce_top $eco/6_final.odb $slice/6_final.odb
 step four_state make four-state
-step eco_four_state env NCE_TOP_VARIANT=eco1 make four-state
 step vt_share make vt-share CHECK_STAGE=6_final
-step eco_vt_share env NCE_TOP_VARIANT=eco1 openroad -python -exit -no_splash checks/vt_share.py $slice/6_final.odb $eco/6_final.odb
 step gated_flops make gated-flops CHECK_STAGE=6_final
-step eco_gated_flops env NCE_TOP_VARIANT=eco1 openroad -python -exit -no_splash checks/gated_flops.py nce_top $eco/6_final.odb
 step slice_floorplan openroad -python -exit -no_splash checks/floorplan.py nce_slice $slice/3_3_place_gp.odb flow/nce_slice/config.mk
 step flat_timing bash checks/flat_timing.sh
-step eco_flat_timing env NCE_TOP_VARIANT=eco1 bash checks/flat_timing.sh
 step power_ratio bash checks/power_ratio.sh
-step eco_power_ratio env NCE_TOP_VARIANT=eco1 bash checks/power_ratio.sh
 step regfile_enables python3 checks/regfile_enables.py
-step eco_regfile_enables env NCE_TOP_VARIANT=eco1 python3 checks/regfile_enables.py
 step slice_drop_map python3 flow/ir_map.py build/signoff/nce_slice/ir 0.63 build/signoff_steps/nce_slice_ir.png
 step top_drop_map python3 flow/ir_map.py build/signoff/nce_top/ir 0.63 build/signoff_steps/nce_top_ir.png
-step eco_top_drop_map python3 flow/ir_map.py build/signoff/nce_top-eco1/ir 0.63 build/signoff_steps/nce_top-eco1_ir.png
+step port_cells make port-cells
+step cell_count make cell-count
 
-# Hand-off views of release 1.1, the ECO's top with the released slice
+# Hand-off views, and the output transitions of the top's slow view
 step handoff make handoff
+step port_transitions make port-transitions
 
 summary

@@ -79,6 +79,12 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
+# Port buffers go next to their pins before global placement
+# (port_cells.tcl) and stay there until resizing
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(NCE_SCRIPTS)/port_cells.tcl
+export PRE_RESIZE_TCL = $(NCE_SCRIPTS)/port_cells_release.tcl
+export NCE_RING_CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 # Repair keeps 30% of the slew limit in hand. Routed wires of the dealer,
 # egress and south-edge input nets read up to 1.4 times their global-route
 # estimate, and 65 pins broke the 0.32 ns limit at SS (r24).

@@ -110,5 +110,14 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getITermCount] >= 3} { lappend tree_nets [$net getName] }
   }
 }
-lappend tree_nets [[[sta::sta_to_db_pin [lindex $register_pins 0]] getNet] getName] ring_clk
+lappend tree_nets [[[sta::sta_to_db_pin [lindex $register_pins 0]] getNet] getName]
+
+# The ring clock's tree hangs below the buffer at its pin (port_cells.tcl),
+# since the tree builder skips a net that already drives a clock buffer
+set ring_loads [[$block findNet ring_clk] getITerms]
+if {[llength $ring_loads] != 1} {
+  utl::error FLW 902 "ring_clk drives [llength $ring_loads] pins, not its port buffer alone"
+}
+set ring_buffer [[lindex $ring_loads 0] getInst]
+lappend tree_nets [[[$ring_buffer findITerm Y] getNet] getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
