@@ -12,11 +12,15 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports -inputs -outputs
 
-# The ring clock gets its buffer here too, since the tree builder would put
-# its root at the middle of the ring's registers. The core clock's first
-# cell is the trunk's port buffer and test_mode's the root of its control
-# tree, both placed by the pin in their own steps.
+# The ring clock gets its buffer here too, since the tree builder puts the
+# driver of its net at the middle of the ring's registers. A second buffer,
+# ring_clk_root, is left for it to move. The core clock's first cell is the
+# trunk's port buffer and test_mode's the root of its control tree, both
+# placed by the pin in their own steps.
 insert_buffer -net ring_clk -buffer_cell $::env(NCE_RING_CLOCK_PORT_BUFFER) -buffer_name ring_clk_port
+set ring_port_buffer [[lindex [[$block findNet ring_clk] getITerms] 0] getInst]
+insert_buffer -net [[[$ring_port_buffer findITerm Y] getNet] getName] \
+  -buffer_cell $::env(NCE_RING_CLOCK_PORT_BUFFER) -buffer_name ring_clk_root
 
 # Port cells: the one buffer on a port's net
 proc port_cell {bterm} {

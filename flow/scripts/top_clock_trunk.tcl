@@ -112,12 +112,23 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[sta::sta_to_db_pin [lindex $register_pins 0]] getNet] getName]
 
-# The ring clock's tree hangs below the buffer at its pin (port_cells.tcl),
+# The ring clock's tree hangs below the buffers from its pin (port_cells.tcl),
 # since the tree builder skips a net that already drives a clock buffer
-set ring_loads [[$block findNet ring_clk] getITerms]
-if {[llength $ring_loads] != 1} {
-  utl::error FLW 902 "ring_clk drives [llength $ring_loads] pins, not its port buffer alone"
+set ring_net [$block findNet ring_clk]
+set ring_buffers 0
+while 1 {
+  set loads {}
+  foreach iterm [$ring_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set ring_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  incr ring_buffers
 }
-set ring_buffer [[lindex $ring_loads 0] getInst]
-lappend tree_nets [[[$ring_buffer findITerm Y] getNet] getName]
+if {$ring_buffers != 2} {
+  utl::error FLW 902 "ring_clk passes $ring_buffers buffers before its tree, not its port and root buffers"
+}
+lappend tree_nets [$ring_net getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
