@@ -14,9 +14,10 @@ buffer_ports -inputs -outputs
 
 # The ring clock gets its buffer here too, since the tree builder puts the
 # driver of its net at the middle of the ring's registers. A second buffer,
-# ring_clk_root, is left for it to move. The core clock's first cell is the
-# trunk's port buffer and test_mode's the root of its control tree, both
-# placed by the pin in their own steps.
+# ring_clk_root, is left for it to move; it too stands by the pin until
+# resizing, since remove_buffers would take it out. The core clock's first
+# cell is the trunk's port buffer and test_mode's the root of its control
+# tree, both placed by the pin in their own steps.
 insert_buffer -net ring_clk -buffer_cell $::env(NCE_RING_CLOCK_PORT_BUFFER) -buffer_name ring_clk_port
 set ring_port_buffer [[lindex [[$block findNet ring_clk] getITerms] 0] getInst]
 insert_buffer -net [[[$ring_port_buffer findITerm Y] getNet] getName] \
@@ -112,6 +113,21 @@ foreach bterm [$block getBTerms] {
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend ports [list [expr {$px + $py}] $px $py $inst [$bterm getName]]
 }
+
+# The ring clock's root buffer goes beside its port buffer
+set ring_root ""
+foreach iterm [[[$ring_port_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set ring_root [$iterm getInst]
+  }
+}
+if {$ring_root eq ""} {
+  utl::error FLW 903 "no root buffer after ring_clk_port"
+}
+set box [[$block findBTerm ring_clk] getBBox]
+set px [expr {([$box xMin] + [$box xMax]) / 2}]
+set py [expr {([$box yMin] + [$box yMax]) / 2}]
+lappend ports [list [expr {$px + $py + 1}] $px $py $ring_root ring_clk_root]
 set ports [lsort -integer -index 0 $ports]
 
 set worst 0
