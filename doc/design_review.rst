@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and later by a second reading of the plan. Each
 row gives the failing case that was shown, its severity, the fix that went
 into the specification, and the test or run that covers it. A row whose test
-has not run yet says so. The last table keeps, in the same form, the
-findings on release 1.0 that were taken into release 1.1.
+has not run yet says so. The last two tables keep, in the same form, the
+findings on releases 1.0 and 1.1 and what the following releases did with
+them.
 
 First review
 ------------
@@ -200,13 +201,12 @@ Findings on release 1.0
        at 402 ps, because the flow places the output buffers near their
        logic rather than at their pins.
      - medium
-     - Not fixed. Port buffers at their pins need the top rebuilt from
-       placement, which release 1.1's ECO on the routed top does not do.
-       The finding is listed as an open item in the integration notes
-       (Output port transitions), with a buffer at the port on the chip
-       side or a smaller load as the integrator's measure.
+     - Not fixed in release 1.1, whose ECO on the routed top could not
+       move the port buffers. Release 1.2 rebuilds the top from synthesis
+       and places every port buffer at its pin (Q5, Q6).
      - the top's final report of run r31, which gives the five ports'
-       transitions; no run covers a fix
+       transitions. The fix is covered by ``make port-cells`` and
+       ``make port-transitions`` in run r34
    * - P2
      - ``tests/stamps`` tested a build script (the stage stamps), which the
        requirements put out of scope.
@@ -224,7 +224,95 @@ Findings on release 1.0
        place.
      - low
      - Each is listed with the test tried or the reason no check can see
-       it; a second bench of release 1.1 requires the slices' root clocks
-       to stop at idle and catches three.
+       it. The idle clock bench, an extra bench of the top's sign-off,
+       requires the slices' root clocks to stop at idle and catches three.
      - the specification, Verification; ECO sign-off of run r32 (29 of 30,
        19 of 20)
+
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - Q1
+     - The README's status had grown to some forty lines of release
+       history, ahead of the targets table.
+     - low
+     - The README opens with the design, one small picture and the targets
+       table, with a short status.
+     - the README of release 1.2
+   * - Q2
+     - The release run of r33 started at one commit (60361bd) and took
+       later commits by fast-forward before its ECO step, so its figures
+       belong to no single commit.
+     - medium
+     - A release's figures come from one ``make signoff`` of the release
+       commit on a clean clone with an empty build folder, started at that
+       commit.
+     - run r34, which gives release 1.2's figures
+   * - Q3
+     - CI ran 21.5 minutes against its aim of 20.
+     - low
+     - CI without the ECO steps (the patched copy and its lock, design and
+       bench checks), since the count is now in the RTL.
+     - ``.ci/run`` on a clean clone of a2c2b46 with an empty environment:
+       13 passed, 0 failed, 19.8 minutes, while the release run of r34
+       built the top beside it
+   * - Q4
+     - The 24 flops of the framing-error count (8 in ``u_ingress``, 8 in
+       ``u_config``, 8 in ``u_ring``) were on no scan chain, and the scan
+       check counted only scan flops, so it passed.
+     - medium
+     - Every flop of the top is a scan flop on a chain, except the 14
+       synchronizer flops with an asynchronous set or reset, for which the
+       kit has no scan flop. The scan check fails on any other flop or
+       latch that is not a scan flop.
+     - ``make scan-shift``, seen to fail on release 1.1's top (24 flops)
+       and to pass on release 1.0's. Release 1.2's chains in run r34
+       (chains of 601 and 602 flops on core_clk, 325 on ring_clk, 14
+       synchronizer flops off the chains)
+   * - Q5
+     - Global placement pulled the flow's port buffers toward their logic,
+       up to 160 um from their pins, and the clock tree builder put the
+       ring clock's root among the ring's registers, 164 um from its pin.
+     - medium
+     - Every port's buffer, and ``ring_clk_port`` for the ring clock, is
+       placed at its pin before global placement and held there until
+       resizing. A port's first or last cell may stand at most 10 um from
+       its pin (the specification, Floorplan).
+     - ``make port-cells``, seen to fail on release 1.1's top (437 cells
+       over 10 um, the farthest 164.8 um). Release 1.2 in run r34: 0 cells
+       over, the farthest 8.38 um. Its cost, a setup miss of 12.6 ps on
+       ``s_axis_tvalid``, stands in ``signoff/pending``
+   * - Q6
+     - Five outputs left the top at 324 to 402 ps at SS into 10 fF, while
+       the top's slow Liberty view read 79.7 ps at worst, because the
+       abstract lists the wire to the port only as the pin's capacitance
+       (33.7 fF on ``scan_out[23]``).
+     - medium
+     - Every output's transition at SS into 10 fF is held to 320 ps with no
+       LVT swap for it, and is read both from the Liberty view and by STA
+       at the ports of the routed top with its parasitics.
+     - ``make port-transitions``, run by ``make signoff`` after
+       ``make handoff``. Release 1.2 in run r34: worst output 93.1 ps by STA
+       and 79.9 ps in the view, no swap on an output's driver
+   * - Q7
+     - The flat core_clk skew keeps only 3 to 4 ps of its 100 ps limit
+       (97 ps in release 1.0, 96 ps in release 1.1), because the top's own
+       sinks open the window below the slices' at its early end
+       (``u_ingress/write_en``, 40 ps below in release 1.0).
+     - medium
+     - The early end was traced on release 1.1's databases: one short leaf
+       of the tree below the trunk branch of the 68 ungated registers, which
+       balancing pads only at the group's head and which the skew step
+       skipped for a scan-in hold of 21.2 ps. No fix is made yet; one
+       BUFx4 on that leaf and the register file's write clock in the skew
+       step's sinks would give about 87 ps (estimate).
+     - trace in run r34; release 1.2's flat skew 84 ps (run r34)

@@ -11,25 +11,36 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
-Release 1.0. ``make signoff`` from an empty build folder (run r31, figures
-of commit d69c568) signs off the slice (SIGNOFF PASS, 28 checks) and the top
-(SIGNOFF PASS, 29 checks), and the project's own scripts pass, flat timing
-among them. Run r32 rebuilt it from an empty build folder with the same
-figures.
+Release 1.2 has the framing-error count (the register map, Status) in its
+RTL, and its top is built again from synthesis inside release 1.0's outline,
+around release 1.0's slice, which is unchanged. Every flop of the top is on
+a scan chain (Test), and every port's first or last cell stands at its pin,
+so that the output transitions stay within their limit (Output port
+transitions). Release 1.2's figures come from run r34, one ``make signoff``
+of the release commit on a clean clone with an empty build folder, started
+at that commit (a2c2b46). The slice signs off. The top misses setup by
+12.6 ps at SS on one input path (``s_axis_tvalid`` into the ingress beat
+clock gates, Port budgets), so release 1.2 is not signed off, and release
+1.1 stays the release until a later run closes that path.
+``make signoff`` ends with ``make handoff``, which writes release 1.2's
+views, and with the output transition check. Where release 1.2's figures
+are not given, this document gives release 1.0's, with the run that made
+them.
 
-Release 1.1 adds the framing-error count (the register map, Status) as a
-functional ECO on release 1.0's routed top, with the slice unchanged. Its
-top signs off (``nce_top-eco1``, SIGNOFF PASS, 31 checks, setup +2.51 ps at
-SS and hold +0.65 ps at FF, run r33), and the project's scripts pass on it,
-flat timing included (hold +0.7 ps at FF, run r33). Its ports, pins,
-outline, placement of every released cell (one port buffer takes a hold
-cell in place) and clock tree are those of release 1.0, so the LEF
-abstract and the pin budgets are unchanged; the Liberty views are written
-again from the ECO's database. ``make handoff`` writes release 1.1's
-views and ``make handoff-1.0`` release 1.0's. What was not checked, and
-what rests on estimates, is listed under Open items. The figures in this
-document are those of the release 1.0 databases unless they name release
-1.1, each with the run that gave it.
+Release 1.1 added the count as a functional ECO on release 1.0's routed top,
+with release 1.0's slice. Its top signed off (``nce_top-eco1``, SIGNOFF
+PASS, 31 checks, setup +2.51 ps at SS and hold +0.65 ps at FF, run r33),
+and the project's scripts passed on it, flat timing included (hold +0.7 ps
+at FF). The count's 24 flops were on no scan chain, and five output ports
+left the top over 320 ps, as in release 1.0. Release 1.0 signed off both
+levels from an empty build folder (slice SIGNOFF PASS with 28 checks, top
+with 29, run r31, figures of commit d69c568), and run r32 rebuilt it with
+the same figures.
+
+Both older releases are rebuilt from their own commits. ``make release-1.0``
+and ``make release-1.1`` clone commit 82f4aaa or 86de4b9 under ``build/``
+and run that commit's ``make signoff`` and ``make handoff`` there. What was
+not checked, and what rests on estimates, is listed under Open items.
 
 Outline and floorplan
 ---------------------
@@ -62,8 +73,12 @@ Pins
 ----
 
 Every signal pin is on the south or the west edge. The table gives each
-group's place along its edge, in um from the south-west corner, as read from
-the routed top database (run r24). The LEF abstract holds every pin shape.
+group's place along its edge, in um from the south-west corner. The groups,
+edges and layers are set by the top's pin script and are the same in every
+release. The positions are release 1.0's, read from the routed top database
+(run r24). Release 1.2's were not read for this document, and its LEF
+abstract holds them. The LEF abstract of
+each release holds every pin shape.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +150,9 @@ the routed top database (run r24). The LEF abstract holds every pin shape.
 
 The stream pins lie under the spine, ``s_axis`` west of ``m_axis``, so the
 controller's write path should arrive from the south. The ring pins face the
-gap between ``u_slice0`` and ``u_slice2``. The ports and their timing are
-specified in the interface document.
+gap between ``u_slice0`` and ``u_slice2``. Each port's first or last cell
+stands within 10 um of its pin (the specification, Floorplan). The ports
+and their timing are specified in the interface document.
 
 Power grid and bumps
 --------------------
@@ -195,34 +211,42 @@ M5, and should come straight from the controller's clock spine. The top's
 trunk runs along the south margin to the foot of the spine, up the spine,
 and out to the four slice clock pins. ``ring_clk`` (125 MHz, asynchronous to
 ``core_clk``) enters on the west edge with the other ring pins and has its
-own small tree.
+own small tree. Its first cell, the buffer ``ring_clk_port``, stands at the
+pin and drives the tree's root buffer ``ring_clk_root``.
 
 The insertion delay is given two ways. Signoff's clock check gives the mean
 arrival at the top's port registers, which is the reference of every port
 budget, at each corner. The project's flat timing gives the spread over every
 sink of both levels, at SS only.
 
-=========================================  =============  ========  ========  ======
-figure                                     SS             TT        FF        run
-=========================================  =============  ========  ========  ======
-``core_clk``, mean at the port registers   443.4 ps       340.6 ps  283.5 ps  r31
-``ring_clk``, mean at the port registers   187.4 ps       139.4 ps  113.9 ps  r31
-``core_clk``, worst port register off it   34.4 ps        30.6 ps   31.4 ps   r31
-``core_clk``, flat, every sink             440 to 537 ps  not run   not run   r31
-``core_clk``, flat skew                    97 ps          not run   not run   r31
-``ring_clk``, flat, every sink             175 to 208 ps  not run   not run   r31
-=========================================  =============  ========  ========  ======
+=========================================  =======  =============  ========  ========  ======
+figure                                     release  SS             TT        FF        run
+=========================================  =======  =============  ========  ========  ======
+``core_clk``, mean at the port registers   1.2      447.8 ps       345.6 ps  288.6 ps  r34
+``ring_clk``, mean at the port registers   1.2      197.5 ps       151.9 ps  126.5 ps  r34
+``core_clk``, worst port register off it   1.2      24.4 ps        24.8 ps   28.9 ps   r34
+``core_clk``, flat, every sink             1.2      454 to 538 ps  not run   not run   r34
+``core_clk``, flat skew                    1.2      84 ps          not run   not run   r34
+``ring_clk``, flat, every sink             1.2      148 to 237 ps  not run   not run   r34
+``core_clk``, mean at the port registers   1.0      443.4 ps       340.6 ps  283.5 ps  r31
+``ring_clk``, mean at the port registers   1.0      187.4 ps       139.4 ps  113.9 ps  r31
+``core_clk``, worst port register off it   1.0      34.4 ps        30.6 ps   31.4 ps   r31
+``core_clk``, flat, every sink             1.0      440 to 537 ps  not run   not run   r31
+``core_clk``, flat skew                    1.0      97 ps          not run   not run   r31
+``ring_clk``, flat, every sink             1.0      175 to 208 ps  not run   not run   r31
+=========================================  =======  =============  ========  ========  ======
 
 The limits are 600 ps of insertion and 100 ps of skew at SS, flat over both
-levels. Inside a slice the sinks are 480 to 537 ps from the top's clock port at SS
-in the flat analysis (run r31). The worst port register and the flat skew
-are within their limits, the skew by 3 ps.
+levels. In release 1.0 the sinks inside a slice are 480 to 537 ps from the
+top's clock port at SS in the flat analysis (run r31), and the worst port
+register and the flat skew are within their limits, the skew by 3 ps.
+Release 1.2 keeps the slice, but its flat arrivals follow the rebuilt trunk.
 
 The port budgets count from the mean arrival at the port registers, so the
 integrator balances the controller's clock spine to deliver the clock to the
-controller's stream registers at that same time (443.4 ps after the clock
-reaches ``core_clk`` at SS, run r31). The insertion delay then takes nothing
-from the budgets. The top's Liberty views are written from an SDC with no
+controller's stream registers at that same time. For release 1.2 that is
+447.8 ps after the clock reaches ``core_clk`` at SS (release 1.0: 443.4 ps,
+run r31). The insertion delay then takes nothing from the budgets. The top's Liberty views are written from an SDC with no
 driving cell on ``core_clk`` or ``ring_clk``, as the slice's are, so the
 chip's own clock driver comes in front of the pin in the chip's timing; the
 hand-off SDC names the driving cell that the block was signed off with.
@@ -259,37 +283,34 @@ takes it. The scan ports keep 100 ps in functional mode only so that they
 stay constrained, since the scan multiplexers are held off and the tester
 strobes ``scan_out`` in shift.
 
-In the present database every port meets its budget. The worst input path
-is ``s_axis_tvalid`` to the enable of an ingress beat clock gate, +1.7 ps at
-SS (run r26).
+In release 1.0 every port met its budget, and the worst input path was
+``s_axis_tvalid`` to the enable of an ingress beat clock gate, +1.7 ps at SS
+(run r26). In release 1.2 that path misses by 12.6 ps at SS (5 of the
+eight beat gates' enables, run r34), since the port's buffer now stands at
+its pin and drives the whole wire to the ingress. It is the open item
+that keeps release 1.2 from sign-off.
 
 Output port transitions
 -----------------------
 
-Five output ports leave the top with transitions over the 320 ps limit at SS
-when they drive the flow's 10 fF load. Sign-off does not judge the slew at a
-port, but the integrator reads these transitions in the top's Liberty view.
-The figures are those of the top's final report in run r31.
+Every output port's transition at SS into 10 fF must be at most 320 ps, with
+no LVT swap made for it (the specification, Targets). The port's last cell
+stands at its pin (see Pins), so the wire between them adds little.
+``make port-transitions`` reads the transitions twice, from the top's slow
+Liberty view at 10 fF and by STA at the ports of the routed top with its
+parasitics:
 
-=======================  ==================  ======
-port                     transition at SS    limit
-=======================  ==================  ======
-``scan_out[23]``         402 ps              320 ps
-``scan_out[38]``         392 ps              320 ps
-``scan_out[22]``         356 ps              320 ps
-``m_axis_tdata[102]``    325 ps              320 ps
-``scan_out[1]``          324 ps              320 ps
-=======================  ==================  ======
+===========================  ====================  ================  ======  =====
+reading                      worst port            transition at SS  limit   run
+===========================  ====================  ================  ======  =====
+slow Liberty view, 10 fF     ``scan_out[37]``      79.9 ps           320 ps  r34
+STA on the routed top        ``m_axis_tdata[62]``  93.1 ps           320 ps  r34
+===========================  ====================  ================  ======  =====
 
-The cause is that the flow places each output buffer near the logic that
-drives it rather than at its pin. ``scan_out[23]``'s buffer, for example,
-stands 115 um from its port on the south edge, and its driver was swapped to
-LVT only in the final report. The fix is to place the port buffers at their
-pins, which needs the top to be rebuilt from placement. Release 1.1 is an
-ECO on the routed top, so the fix is not part of it and stays an open item.
-Until then the integrator can place a buffer next to each of these ports on
-the chip side, or keep the load on them below the 10 fF that the figures
-assume.
+Release 1.1 missed the limit because its port buffers stood up to 160 um
+from their pins, and its Liberty view shows a buffer's own transition with
+the wire to the port only as pin capacitance, so the view read 79.7 ps at
+worst where the final report of run r31 read 402 ps on ``scan_out[23]``.
 
 Resets
 ------
@@ -356,47 +377,29 @@ captured.
 Test
 ----
 
-Every core flop except the synchronizers and, in release 1.1, the 24 flops
-of the framing-error count is a scan flop (specification, Test). The top has
-40 chains: 8 of its own, chain 7 on ``ring_clk``, and 8 for each slice.
+Every flop of the top and of the slices is a scan flop on a chain, except
+the top's 14 synchronizer flops with an asynchronous set or reset, for which
+the kit has no scan flop (the specification, Test). The top has 40 chains:
+8 of its own, chain 7 on ``ring_clk``, and 8 for each slice. In release 1.2
+the 24 flops of the framing-error count are on the top's chains like every
+other flop.
 
 ==============================================  ========  ============  =========================
 chains                                          clock     flops         output
 ==============================================  ========  ============  =========================
-0, 1, 2, 4, 5 (top)                             core_clk  599 each      inverted
-3, 6 (top)                                      core_clk  600 each      true
-7 (top)                                         ring_clk  317           inverted
+0, 2, 4 (top)                                   core_clk  601 each      inverted
+1, 3, 5, 6 (top)                                core_clk  602 each      true
+7 (top)                                         ring_clk  325           inverted
 ``8 + 8s`` to ``15 + 8s`` (``u_slice`` ``s``)   core_clk  506 or 507    ``11 + 8s`` and ``15 + 8s``
                                                                         inverted (507 flops),
                                                                         the rest true (506)
 ==============================================  ========  ============  =========================
 
 An inverted chain returns its pattern at ``scan_out`` complemented. The
-lengths and polarities are those of the scan shift simulation on the final
-netlists (run r24). The longest chain takes 600 shift cycles, 6.0 us at
-100 MHz.
-
-Release 1.1 leaves the chains and the scan ports as released. Its 24 new
-flops are plain flops on no chain:
-
-==============================================  ========  =====  ==============================
-flops                                           clock     count  clock gate
-==============================================  ========  =====  ==============================
-``u_ingress/framing_errors[0]`` to ``[7]``      core_clk  8      ingress status gate
-``u_config/status_snapshot[56]`` to ``[63]``    core_clk  8      configuration snapshot gate
-``u_ring/status_q[56]`` to ``[63]``             ring_clk  8      ring status gate
-==============================================  ========  =====  ==============================
-
-Scan can neither set nor observe them, so their stuck-at faults, and those
-of the ECO's logic that feeds only them (the count's incrementer,
-saturation and clear, 59 of the 101 cells that the ECO adds besides the
-flops), are not covered by scan patterns.
-The ring's ``shift_q[56]`` to ``shift_q[63]`` stay on chain 7 and now
-capture ``status_q[56]`` to ``[63]``, so the faults on those capture paths
-are observable only through the uncovered flops. These logic faults are
-exercised by the functional bench (the specification, Verification) but
-have no manufacturing test. A later release that rebuilds the top from
-placement would put the flops on chains.
+slice's lengths and polarities are those of release 1.0's slice in the scan
+shift simulation on the final netlists (run r24), and the top's come from
+run r34. The longest chain sets the shift, 602 cycles at 100 MHz (600
+cycles, 6.0 us, in release 1.0).
 
 Test protocol:
 
@@ -417,9 +420,12 @@ Power
 
 Power is taken at SS (0.63 V, 100 C) from the final netlists of both levels,
 with extracted parasitics and the testbench's activity (the project's
-power-ratio script, run r26). Full load is random FP32 at the full input
-rate. The register-file figures come from the register files' Liberty and
-are estimates.
+power-ratio script). Full load is random FP32 at the full input rate. The
+register-file figures come from the register files' Liberty and are
+estimates. The table gives release 1.0's figures (run r26), and release
+1.2's (run r34, the same script) are 1.30, 4.76 and 12.06 mW for the top's
+own cells, 10.8% and 39.4%, with the slices' and register files' figures
+unchanged.
 
 ==============  ================  =================  ================  ================
 run             top's own cells   four slices'       register files    all
@@ -445,10 +451,12 @@ IR drop
 The specification allows 3% static drop per rail at 1.25 times full-load
 power, split as 0.5% for the slice and 1.9% for the top at full-load power.
 The slice is analysed from its own M6 pins, and the top from the bumps down
-to the slices' pins, so the two add. The figures are signoff's (run r26) at
+to the slices' pins, so the two add. The figures are signoff's at
 full-load power, as the hand-off's IR report (written by
 ``flow/handoff/ir_report.py``) lists them with the bump pattern and the drop
-maps.
+maps. The table gives release 1.0's figures (run r26). Release 1.2 keeps
+the slice, and its top's drop is 1.505% on VDD and 1.263% on VSS
+(run r34).
 
 ====  ================  ================  =======  ===========  =====
 rail  slice             top               sum      1.25 x sum   limit
@@ -476,33 +484,35 @@ Open items and what was not checked
      - state
      - run
    * - release run
-     - ``make signoff`` from an empty build folder: both levels SIGNOFF PASS
-       and every project script passes; the run began at 9b16a70 and was
-       taken up at the top's final report after ee5d46b (slew swaps) and
-       d69c568 (stage stamps), its earlier stages kept by content
-     - r31
-   * - release 1.1 flat hold
-     - run r32's ECO left flat hold at -0.1 ps at FF on ``scan_in[17]``
-       into ``u_slice1``; the ECO now gives that port's buffer
-       (``input1069``) the hold cell ``HB2xp67`` in place, and flat timing
-       passes with +0.7 ps at FF (``s_axis_tdata[116]``). ``HB2xp67`` is a
-       cell that the flow otherwise does not use
-     - r33
+     - Release 1.2: one ``make signoff`` of the release commit on a clean
+       clone with an empty build folder, started at that commit
+       (a2c2b46), gives slice SIGNOFF PASS and top SIGNOFF FAIL on setup
+       (-12.6 ps at SS, ``s_axis_tvalid``, listed in ``signoff/pending``
+       with flat timing, first attempt). Release 1.0's run (r31) had been taken up at the top's
+       final report after later commits, and release 1.1's clean-checkout
+       run (r33) began at one commit and took later ones by fast-forward.
+     - r34, r31, r33
    * - top hold margins
-     - release 1.0: hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``),
+     - release 1.2: +13.8 ps at FF in sign-off and +5 ps in flat timing.
+       Release 1.0: hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``),
        +0 ps in flat timing (``scan_in[17]`` into ``u_slice1``, no
-       endpoint under zero); flat core_clk skew 97 ps against 100 ps.
-       Release 1.1: +0.65 ps in sign-off, +0.7 ps flat
-       (``s_axis_tdata[116]``), flat skew 96 ps
-     - r31, r33
-   * - output-port transitions
-     - Five output ports leave the top over 320 ps at SS into 10 fF, the
-       worst ``scan_out[23]`` at 402 ps (see Output port transitions). Its
-       buffer is placed 115 um from its port, and the buffer's own output
-       slew (361 ps as RVT against 320 ps) is met by an LVT swap in the
-       final report (294 ps), not by placement. Port buffers at their pins
-       need the top rebuilt from placement and are not in release 1.1.
-     - r31
+       endpoint under zero). Release 1.1: +0.65 ps in sign-off, +0.7 ps flat
+       (``s_axis_tdata[116]``)
+     - r34, r31, r33
+   * - flat core_clk skew
+     - release 1.2: 84 ps against 100 ps (454 to 538 ps). The early end
+       of release 1.1's window is traced in run r34. Release 1.0: 97 ps, with the top's own sinks
+       widening the slices' window by 40 ps at its early end
+       (``u_ingress/write_en``). Release 1.1: 96 ps
+     - r34, r31, r33
+   * - output-port transitions and port cells
+     - release 1.2: worst output 93.1 ps by STA and 79.9 ps in the view
+       (``make port-transitions``), farthest port cell 8.4 um from its pin
+       (``make port-cells``). Releases 1.0 and
+       1.1: five output ports over 320 ps at SS into 10 fF, the worst
+       ``scan_out[23]`` at 402 ps, whose buffer stood 115 um from its port
+       and met its own slew only by an LVT swap in the final report
+     - r34, r31
    * - current density on the grid
      - not judged by signoff and not checked
      - -

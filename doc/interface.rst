@@ -84,13 +84,13 @@ A core reset in the middle of a block makes the rest of that block look like
 a block with an early ``tlast``, and framing is in step again from the next
 block (run ``core_reset``).
 
-As of release 1.1 the ingress also counts every beat that sets
-``framing_error``, in the status field ``framing_errors`` (8 bits at offset
-56). The count saturates at 255 and is cleared, with the error, by a core
-reset or a settings load with ``error_clear``. The beats dropped after a
-missing ``tlast`` do not set the error again, so they are not counted. A
-release 1.0 part reads 0 in that field. The register map gives the status
-word and the cycle of the clear.
+The ingress also counts every beat that sets ``framing_error``, in the
+status field ``framing_errors`` (8 bits at offset 56). The count saturates
+at 255 and is cleared, with the error, by a core reset or a settings load
+with ``error_clear``. The beats dropped after a missing ``tlast`` do not set
+the error again, so they are not counted. Release 1.0 kept that field
+reserved, so a release 1.0 part reads 0 there. The register map gives the
+status word and the cycle of the clear.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -329,8 +329,10 @@ rate loop results                -                 Results from several slices i
 framing error and                ``framing``       A new framing error wins over ``error_clear`` in the same
 ``error_clear``                                    cycle, so the error stays set. The run checks a clear that
                                                    follows the errors.
-framing-error count and          -                 As for the error, a new fault wins over the clear in the
-``error_clear`` (release 1.1)                      same cycle, so ``framing_errors`` reads 1 after it.
+framing-error count and          ``framing``       As for the error, a new fault wins over the clear in the
+``error_clear``                                    same cycle, so ``framing_errors`` reads 1 after it. The run
+                                                   times a clearing load to the edge that takes a fault beat,
+                                                   and checks that cycle at the ports.
 ``enable`` cleared in mid-block  ``idle``          The block stays open and takes its remaining beats when
                                                    ``enable`` is set again. The run clears ``enable`` between
                                                    blocks and checks that no beat is taken.

@@ -128,9 +128,8 @@ Status
 ------
 
 The reset column gives the value that a core reset sets in the core. Every
-field is read-only, and none is cleared by a read. The table is that of
-release 1.1, which added ``framing_errors`` in bits that release 1.0 kept
-reserved, so a release 1.0 part reads 0 there.
+field is read-only, and none is cleared by a read. Release 1.0 kept bits 56
+to 63 reserved, so a release 1.0 part reads 0 in ``framing_errors``.
 
 ======  =====  ===================  =====  ===========================================================
 offset  width  field                reset  meaning
@@ -152,7 +151,7 @@ offset  width  field                reset  meaning
                                            included, wrapping at 256
 56      8      ``framing_errors``   0      input beats that set ``framing_error`` since the last
                                            core reset or load with ``error_clear``, saturating at
-                                           255 (release 1.1)
+                                           255
 64      32     reserved             0      reads 0
 ======  =====  ===================  =====  ===========================================================
 

@@ -20,6 +20,16 @@ interface document, and the ring's register map in the register map document.
 The Python reference model in ``model/`` implements every rule below bit for
 bit and is the source of the testbench's expected results.
 
+This specification describes release 1.2. The framing-error count of the
+status word, which release 1.1 added as a functional ECO on release 1.0's
+routed top, is now part of the RTL, and the top is built again from
+synthesis around release 1.0's slice. Every flop of the top is on a scan
+chain (Test), and every port's first or last cell stands at its pin
+(Floorplan). Release 1.2's figures come from run r34, in which the top
+missed setup by 12.6 ps at SS on one input path (``s_axis_tvalid``), so
+release 1.2 is not yet signed off. Figures of releases 1.0 and 1.1 are given
+with the runs that made them.
+
 Targets
 -------
 
@@ -38,6 +48,7 @@ clock insertion and skew               600 ps and 100 ps, flat over both levels
 SLVT share                             25% of cells at most
 idle and quarter-load power            15% and 40% of full-load cell power
 clock gating                           90% of flops behind leaf gates
+output port transition                 320 ps at SS into 10 fF, with no LVT swap for it
 static IR drop                         3% per rail at 1.25 times full load
 =====================================  =======================================
 
@@ -73,12 +84,12 @@ discarded, and the framing error is set. A core reset alone in the middle of a
 block therefore looks, after the reset, like a block with an early ``tlast``,
 and framing is in step again from the next block.
 
-As of release 1.1 the ingress also counts the input beats that set the
-framing error (an early ``tlast``, or beat 15 without ``tlast``). The count
-is the status field ``framing_errors``, 8 bits at offset 56 of the status
-word, which release 1.0 kept reserved, so a release 1.0 part reads 0 there.
-It saturates at 255 and is cleared with the error, by a core reset or by a
-settings load with ``error_clear``. As for the error, a fault taken in the
+The ingress also counts the input beats that set the framing error (an
+early ``tlast``, or beat 15 without ``tlast``). The count is the status
+field ``framing_errors``, 8 bits at offset 56 of the status word. Release
+1.0 kept these bits reserved, so a release 1.0 part reads 0 there. The
+count saturates at 255 and is cleared with the error, by a core reset or by
+a settings load with ``error_clear``. As for the error, a fault taken in the
 cycle of a clearing load wins over the clear, so the count reads 1 after it.
 The beats dropped after a missing ``tlast`` do not set the error again
 and are not counted. A ring reset alone leaves the count in the core, and the
@@ -397,58 +408,135 @@ Size
 ----
 
 The requirements estimated 26,000 cells for each slice and 13,000 for the
-top's own logic. After synthesis in run r32 the slice has 27,726 standard
-cells (4,089 flops, 3,670.2 um2), 7% over its estimate, and the top's own
-logic has 18,918 (4,526 flops, 2,593.6 um2), 46% over. These counts replace
-the estimate. Nothing was added to the design or taken out of it to meet the
-estimate. Over both levels that is ``18,918 + 4 x 27,726 = 129,822`` cells,
-11% over the requirements' figure of about 117,000.
+top's own logic. Release 1.2 keeps release 1.0's slice, which has 27,726
+standard cells after synthesis (4,089 flops, 3,670.2 um2, run r32), 7% over
+its estimate. Release 1.0's top had 18,918 standard cells of its own after
+synthesis in the same run (4,526 flops, 2,593.6 um2), 46% over, so over both
+levels ``18,918 + 4 x 27,726 = 129,822`` cells, 11% over the requirements'
+figure of about 117,000. These counts replace the estimate. Nothing was
+added to the design or taken out of it to meet the estimate.
 
-The table counts the top's synthesized netlist of run r32 by unit, with
-Yosys ``stat`` and the ASAP7 Liberty files. A unit's row holds every
-standard cell under its instance, clock gates and wrapper cells included.
-The eight register files and the four slices are not counted. The routed
-top has more cells, because the flow adds buffers, tie cells, the clock tree,
-and hold and repair cells, and the run records give those counts.
+Release 1.2's top is synthesized again with the framing-error count in its
+RTL. The count adds 24 flops (8 count bits in ``u_ingress``, 8 snapshot bits
+in ``u_config`` and 8 status bits in ``u_ring``) and the logic that counts,
+saturates and clears. Its counts come from run r34 (``make cell-count``,
+which counts the standard cells of the synthesized and the final database
+by unit, and counts the cells that the flow adds at the top, such as port,
+clock and hold buffers, under ``nce_top``).
 
-=================================================  =======  ======  =====  ==========
-unit                                               planned  cells   flops  area (um2)
-=================================================  =======  ======  =====  ==========
-``u_ingress``                                      3,000    1,950   581    267.1
-``u_input_buffer``, without its register files              1,065   516    179.3
-``u_dealer``                                       3,500    4,007   781    533.9
-``u_rate_loop``                                    1,500    3,527   452    442.1
-``u_egress``                                       3,500    6,801   1,704  938.9
-``u_config``                                                537     161    73.5
-``u_ring``                                         1,200    975     322    151.1
-reset synchronizers (``u_core_reset_sync``,                 12      4      2.1
-``u_ring_reset_sync``)
-reset distribution and idle flag in ``nce_top``             44      5      5.7
-control and wrappers                               300
-**logic of the top's own**                         13,000   18,918  4,526  2,593.6
-=================================================  =======  ======  =====  ==========
+The table counts the top's synthesized netlist by unit, with Yosys ``stat``
+and the ASAP7 Liberty files. A unit's row holds every standard cell under its
+instance, clock gates and wrapper cells included. The eight register files
+and the four slices are not counted. The routed top has more cells, because
+the flow adds port buffers, tie cells, the clock tree, and hold and repair
+cells, and the last column counts the final netlist the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 10 9 10 14 14
+
+   * - unit
+     - planned
+     - cells, 1.0 (r32)
+     - flops, 1.0 (r32)
+     - area (um2), 1.0 (r32)
+     - cells after synthesis, 1.2 (r34)
+     - cells after route, 1.2 (r34)
+   * - ``u_ingress``
+     - 3,000
+     - 1,950
+     - 581
+     - 267.1
+     - 1,995
+     - 3,530
+   * - ``u_input_buffer``, without its register files
+     -
+     - 1,065
+     - 516
+     - 179.3
+     - 1,065
+     - 3,159
+   * - ``u_dealer``
+     - 3,500
+     - 4,007
+     - 781
+     - 533.9
+     - 4,007
+     - 3,820
+   * - ``u_rate_loop``
+     - 1,500
+     - 3,527
+     - 452
+     - 442.1
+     - 3,631
+     - 3,467
+   * - ``u_egress``
+     - 3,500
+     - 6,801
+     - 1,704
+     - 938.9
+     - 6,801
+     - 6,260
+   * - ``u_config``
+     -
+     - 537
+     - 161
+     - 73.5
+     - 553
+     - 479
+   * - ``u_ring``
+     - 1,200
+     - 975
+     - 322
+     - 151.1
+     - 1,015
+     - 926
+   * - reset synchronizers (``u_core_reset_sync``, ``u_ring_reset_sync``)
+     -
+     - 12
+     - 4
+     - 2.1
+     - 12
+     - 22
+   * - reset distribution and idle flag in ``nce_top``
+     -
+     - 44
+     - 5
+     - 5.7
+     - 44
+     - 7,460
+   * - control and wrappers
+     - 300
+     -
+     -
+     -
+     -
+     -
+   * - **logic of the top's own**
+     - 13,000
+     - 18,918
+     - 4,526
+     - 2,593.6
+     - 19,123
+     - 29,123
 
 The estimate's ring figure covered the crossings to and from ``core_clk``,
 which the build splits into ``u_ring`` on ``ring_clk`` and ``u_config`` on
-``core_clk`` (1,512 cells together). Its 300 cells of control and wrappers
-covered the input buffer's wrappers, the reset synchronizers and the top's
-own registers, which came to 1,121. The flops column counts the 4,512 flops
-that the scan chains hold and 14 synchronizer flops.
+``core_clk`` (1,512 cells together in release 1.0). Its 300 cells of control
+and wrappers covered the input buffer's wrappers, the reset synchronizers and
+the top's own registers, which came to 1,121. Release 1.0's flops are the
+4,512 that its scan chains hold and the 14 synchronizer flops.
 
 The egress and the rate loop make most of the difference, 5,328 of the
-5,918 cells over the estimate. The egress holds 1,704 flops: a head and a
-skid register for packet words at each end of the spine (4 x 257 bits), the
-``m_axis`` register and its skid register (2 x 258 bits), and the header
-registers. The rate loop keeps each slice's last sizing result until that
-slice's next block and forms the gain in a five-cycle pipeline of
-logarithms, differences and clamps, which is more than twice the logic that
-was estimated. The dealer came out 507 cells over its estimate and the
-ingress 1,050 under. The input buffer's 516 flops are the registered read
-port of each pair (4 x 128 bits).
-
-Release 1.1 adds 125 standard cells to the top (24 flops and 101 logic cells,
-in ``u_ingress``, ``u_config`` and ``u_ring``) and removes 10 in ``u_ring``,
-as an ECO on the routed top, so the table does not include them.
+5,918 cells over the estimate in release 1.0. The egress holds 1,704 flops:
+a head and a skid register for packet words at each end of the spine
+(4 x 257 bits), the ``m_axis`` register and its skid register
+(2 x 258 bits), and the header registers. The rate loop keeps each slice's
+last sizing result until that slice's next block and forms the gain in a
+five-cycle pipeline of logarithms, differences and clamps, which is more
+than twice the logic that was estimated. The dealer came out 507 cells over
+its estimate and the ingress 1,050 under. The input buffer's 516 flops are
+the registered read port of each pair (4 x 128 bits).
 
 Clocks and clock gating
 -----------------------
@@ -457,8 +545,9 @@ Clocks and clock gating
 south margin to the foot of the spine, up the spine, and out to the four
 slice clock pins at the middle of each slice's spine-facing edge, with one
 branch buffer for each slice row on the spine's centre line so that all four
-pins see the same wire. The top's flops and register files are leaves of the
-same trunk, behind a short delay chain. Their groups are balanced to the
+pins see the same wire. The trunk starts with its port buffer by the pin
+(Floorplan, Port cells). The top's flops and register files are leaves of
+the same trunk, behind a short delay chain. Their groups are balanced to the
 arrival at the slice pins plus the slice's mean insertion from its pin
 (236 ps, run r13), so they sit among the slices' sinks.
 
@@ -478,7 +567,8 @@ trunk, port to the slice pins                250 ps     35 ps   202 to 234 ps, 3
 slice, clock pin to its sinks                300 ps     40 ps   243 to 279 ps, 36 ps apart (r13)
 top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 ps above (r17)
 margin                                       50 ps      10 ps
-total                                        600 ps     100 ps  440 to 537 ps, 97 ps (r31)
+total, release 1.0                           600 ps     100 ps  440 to 537 ps, 97 ps (r31)
+total, release 1.2                           600 ps     100 ps  454 to 538 ps, 84 ps (r34)
 ===========================================  =========  ======  ==================================
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
@@ -505,7 +595,8 @@ sinks) brought the top's own sinks to 440 to 530 ps in the release run r31,
 with the slices' at 480 to 537 ps, and the skew to 97 ps, 3 ps under the
 limit: the top's sinks still widen the slices' window by 40 ps at its early
 end (``u_ingress/write_en``, which the step left in place), and the skew
-margin stays spent. The
+margin stays spent. Release 1.2's top is built again with the same trunk and
+skew step, and the early end of its flat skew is traced in run r34. The
 slice's share is checked from its clock pin, with late arrivals at SS and
 no driver on the port, and the flat limits with ``checks/flat_timing.sh`` on
 both routed levels.
@@ -522,8 +613,16 @@ while the block is being read, so the first group always finds the slice
 clock running. The slice's reset pipeline and its wake register run on the
 ungated clock. Leaf gates enable register banks by stage valid, or by reset,
 and each register-file clock is gated by its own enable. At idle no register
-file is enabled and the slice clocks are stopped. ``ring_clk`` has its own
-small tree in the top.
+file is enabled and the slice clocks are stopped.
+
+``ring_clk`` has its own small tree in the top. The pin drives a BUFx16f,
+``ring_clk_port``, which the flow places at the pin as it places the port
+buffers (Floorplan, Port cells), and that drives a second BUFx16f,
+``ring_clk_root``, whose net the tree builder takes. The tree builder moves
+the driver of its net to the middle of the ring's registers (164 um from the
+pin in release 1.1), so the buffer at the pin must not be that driver. Both
+are the trunk's cell rather than the tree builder's, since the tree builder
+skips a net whose driver is one of its own buffers.
 
 Floorplan
 ---------
@@ -541,10 +640,10 @@ die 280.80 um by 231.66 um. A later RTL change needs a reason from a report, a
 review or a failing test, is given in the run record that follows it, and
 leaves these outlines as they are unless the record says why.
 
-Release 1.1, which adds the framing-error count, is made as a functional ECO
-on release 1.0's routed top. The released RTL stays frozen, and the change
-is a patch that the build applies to a copy of it, so the outlines and the
-slices are those of release 1.0.
+Release 1.1 added the framing-error count as a functional ECO on release
+1.0's routed top, with the change to the RTL kept as a patch. Release 1.2
+takes that change into the RTL and rebuilds the top from synthesis inside
+the same outlines, with release 1.0's slice (run r34 records it).
 
 The slice is square. Its standard cells (27,866 cells, 3,684.5 um2 after
 synthesis), the extra area of the scan flops that replace the plain ones
@@ -607,15 +706,62 @@ and M9 meshes. Each rail has a bump
 every 50 um in x and y, and the ground bumps are offset from the supply bumps
 by 25 um in both directions.
 
+Port cells
+~~~~~~~~~~
+
+Every input and output port of the top is buffered at its pin. Before
+global placement, ``flow/scripts/port_cells.tcl`` gives each port its buffer
+(``buffer_ports``), puts the buffer on the free sites nearest the pin, and
+holds it FIRM through global placement. At resizing
+(``port_cells_release.tcl``) the buffers are released to placed, so repair
+may size them and legalization may shift them by a few sites. ``ring_clk``
+gets its buffer at the pin in the same step (Clocks). Two ports start with
+another cell: ``core_clk`` with the clock trunk's port buffer, which the
+trunk step places 2 um in from the pin, and ``test_mode`` with the root of
+its control tree, which its own step places by the pin.
+
+The first cell of an input and the last cell of an output must stand at
+most 10 um from the port's pin on the routed top, measured in x plus y from
+the centre of the pin to the nearest point of the cell. ``make port-cells``
+(``checks/port_cells.py``) checks it. We derive the distance from the output
+transition target. The port buffer is a BUFx2 (RVT), whose transition at SS
+rises by about 7.1 ps per fF and reaches 320 ps at about 45 fF, so the
+10 fF port load leaves about 35 fF for the wire. The flow's signal wire has
+0.173 fF/um and 32.3 ohm/um. We take the transition at the far end as the
+root sum of squares of the driver's transition and 2.2 times the wire's
+Elmore delay, and with the wire's own resistance counted, a straight wire
+reaches 320 ps at about 135 um. Routed wires run longer than the straight
+line and on narrower layers, so the estimate is optimistic. In release 1.0,
+for example, ``scan_out[23]`` read 402 ps before the final report's LVT
+swap, with its buffer 115 um from the pin in a straight line. At 10 um the estimate gives about 89 ps, against
+77 ps with the buffer at the pin. That keeps the wire's share of the
+transition small, and 10 um is about a tenth of the shortest distance that
+broke the limit.
+
+In release 1.1 the flow buffered the ports itself, and global placement
+pulled each buffer toward its logic, up to 160 um from its pin. On that top
+``make port-cells`` finds 437 cells over 10 um, the farthest 164.8 um away.
+
 Test
 ----
 
-In release 1.0 every core flop but the synchronizers is a scan flop. There
-are 8 chains per slice and 8 in the top, one of them on ``ring_clk``, none
-longer than 700 flops and none ending on a synchronizer's first stage. Shift runs at 100 MHz
-on both clocks with ``scan_en`` and ``test_mode`` high. ``test_mode`` enables
-every clock gate and bypasses the reset synchronizers. The scan ports stand in
-the RTL with outputs tied low until the flow stitches the chains.
+Every flop of the slice and of the top is a scan flop on a chain, except the
+synchronizers' flops with an asynchronous set or reset (14 in the top,
+``DFFASRHQNx1``), because the kit has no scan flop with an asynchronous
+set or reset. There are 8 chains per slice and 8 in the top, chain 7 on
+``ring_clk``, none longer than 700 flops and none ending on a
+synchronizer's first stage. Shift runs at 100 MHz on both clocks with
+``scan_en`` and ``test_mode`` high. ``test_mode`` enables every clock gate and bypasses the reset
+synchronizers. The scan ports stand in the RTL with outputs tied low until
+the flow stitches the chains.
+
+The scan check (``checks/scan_chains.tcl``, run by ``make scan-shift``)
+walks every chain and fails on any flop or latch that is neither on a chain
+nor one of those synchronizer flops. It passes on release 1.0's top and
+fails on release 1.1's, whose 24 flops of the framing-error count were on no
+chain. In release 1.2 the count's flops are scan flops like the rest: the
+8 count bits in ``u_ingress`` and the 8 snapshot bits in ``u_config`` on
+the ``core_clk`` chains, and the 8 status bits in ``u_ring`` on chain 7.
 
 Scan chains
 ~~~~~~~~~~~
@@ -623,33 +769,30 @@ Scan chains
 The flow puts each clock's scan flops in a serpentine order over the placed
 rows and cuts that order into the number of chains that ``SCAN_CHAINS`` gives
 in the level's flow configuration: ``core_clk 8`` in the slice, and
-``core_clk 7 ring_clk 1`` in the top. On the final netlists of run r17 the
-chains are:
+``core_clk 7 ring_clk 1`` in the top. The chains on the final netlists are:
 
-==========================  ==========  ======  ==============
-chains                      scan flops  chains  longest
-==========================  ==========  ======  ==============
-slice, ``core_clk``         4,050       8       507
-top, ``core_clk``           4,195       7       600
-top, ``ring_clk``           317         1       317
-==========================  ==========  ======  ==============
+==========================  =======  ==========  ======  =======  =====
+chains                      release  scan flops  chains  longest  run
+==========================  =======  ==========  ======  =======  =====
+slice, ``core_clk``         1.0      4,050       8       507      r17
+top, ``core_clk``           1.0      4,195       7       600      r17
+top, ``ring_clk``           1.0      317         1       317      r17
+top, ``core_clk``           1.2      4,211       7       602      r34
+top, ``ring_clk``           1.2      325         1       325      r34
+==========================  =======  ==========  ======  =======  =====
 
-The top's 4,195 core flops would fit 6 chains of 700 with 5 flops to spare, so
-the top has 7 and keeps 100 flops of room in each. The slice has 8, which
-keeps its chains shorter than the top's, so the slices do not lengthen the
-shift (6 would hold 675 flops each). The top's ports carry 40 chains: its own
-on ``scan_in[7:0]`` and ``scan_out[7:0]``, chain 7 being the ring chain, and
-chain ``c`` of ``u_slice`` ``s`` on bit ``8 + 8s + c``. A shift therefore
-takes 600 clocks, 6 us at 100 MHz. The scan shift simulation passed through
-all 40 chains on the final netlists (run r17).
-
-Release 1.1 adds 24 flops that are on no chain: the 8 count flops in the
-ingress, 8 snapshot bits in the core-side configuration (``u_config``) and
-8 status-copy bits in the ring (``u_ring``). The ECO leaves the chains and
-the scan ports as released. The cost is that stuck-at faults on these 24
-flops, and on the 59 cells of the ECO that feed only them, are reached by
-no scan pattern. The testbench exercises them, but they have no
-manufacturing test (the integration notes, Test).
+Release 1.2 keeps release 1.0's slice and its chains. The top's 4,195 core
+flops of release 1.0 would fit 6 chains of 700 with 5 flops to spare, so the
+top has 7 and keeps about 100 flops of room in each, which easily takes the
+16 core flops that release 1.2 adds. The slice has 8, which keeps its chains
+shorter than the top's, so the slices do not lengthen the shift (6 would
+hold 675 flops each). The top's ports carry 40 chains: its own on
+``scan_in[7:0]`` and ``scan_out[7:0]``, chain 7 being the ring chain, and
+chain ``c`` of ``u_slice`` ``s`` on bit ``8 + 8s + c``. A shift takes as
+many clocks as the longest chain has flops, which in release 1.0 was 600
+(6 us at 100 MHz). The scan shift simulation passed through all 40 chains on
+release 1.0's final netlists (run r17), and it runs on release 1.2's in run
+r34.
 
 Test protocol
 ~~~~~~~~~~~~~
@@ -697,6 +840,9 @@ sum    2.4%    1.91% on VDD and 1.72% on VSS, so 2.39% and 2.15%
                at 1.25 times full load
 =====  ======  ==================================================  ==========
 
+These are release 1.0's figures. Release 1.2 keeps the slice, and its
+rebuilt top's drop is 1.505% on VDD and 1.263% on VSS (run r34).
+
 The slice keeps 0.04 points of its share, the top 0.40 points on VDD and
 0.64 on VSS. The split was set on the whole run's power (85.5 mW in r17,
 15.2 mW for a slice in r15); at full load the slices draw twice that. The
@@ -718,29 +864,34 @@ reference model's results. It has twelve runs (workload, burst, idle,
 quarter, formats, backpressure, framing, core_reset, ring_reset,
 ring_config, wrap and zeros). Sign-off runs it on the RTL and on the final
 netlists, and measures its line and branch coverage and the mutants that it
-catches. The bench of release 1.1 is that of release 1.0 with the ECO's
-patch: every status capture is checked against a model of the framing-error
-count, and the framing and core_reset runs add several faults, saturation
-(300 faults read 255), a clearing load in the cycle of a fault (which reads
-1, and the bench checks at the ports that the load was taken in exactly
-that cycle), a core reset alone with a fault in the first cycle after it,
-and a ring reset alone. Release 1.1 also has a second bench,
-``nce_idle_clock_tb``, which runs the idle test and requires every slice's
-root clock to stop in its quiet stretch. It looks inside the design, which
-the main bench may not do, so sign-off counts it for mutants and coverage
-but not at a release.
+catches. Every status capture is checked against a model of the
+framing-error count. The framing and core_reset runs give the count several
+faults, saturation (300 faults read 255), a clearing load in the cycle of a
+fault (which reads 1, and the bench checks at the ports that the load was
+taken in exactly that cycle), a core reset alone with a fault in the first
+cycle after it, and a ring reset alone.
 
-Five mutants of the top survive the main bench of release 1.0 (28 of 30
-caught, 17 of 20 in control logic, run r31). The second bench of release 1.1
-catches three of them, so the patched design loses two (29 of 30 and 19 of
-20 with it).
+The top's sign-off also runs a second bench, ``nce_idle_clock_tb``, which
+runs the idle test and requires every slice's root clock to stop in its
+quiet stretch. It looks inside the design, which the main bench may not do,
+so sign-off counts it for mutants and coverage but not at a release.
+Release 1.1 had the count, these bench checks and the second bench only in
+a patch applied to a copy of release 1.0's sources. In release 1.2 they are
+the design's own.
+
+Five mutants of the top survive the main bench on release 1.0's RTL (28 of
+30 caught, 17 of 20 in control logic, run r31). The idle clock bench
+catches three of them, so with it the top loses two (29 of 30 and 19 of 20
+in runs r32 and r33, on the patched copy of release 1.1, whose RTL is that
+of release 1.2). Release 1.2's own figures, from run r34, are the same: 29 of 30 and 19 of
+20, with the coder's busy terms and the synchronizer's reset surviving.
 
 =================================================  ===================================================
 surviving mutant                                   test tried, or why no check can see it
 =================================================  ===================================================
 ``u_slice3`` scaler, busy term inverted            The slice's root clock gate stays open at idle and
                                                    nothing else changes. Caught by the idle clock
-                                                   bench of release 1.1.
+                                                   bench.
 ``u_dealer`` wake term of slice 0 stuck at 1       As above. Caught by the idle clock bench.
 ``u_dealer`` wake term of slice 1 stuck at 1       As above. Caught by the idle clock bench.
 ``u_slice1`` coder, busy terms stuck at 0          Redundant. The packet buffer's busy term keeps the
@@ -754,3 +905,15 @@ surviving mutant                                   test tried, or why no check c
                                                    word's age bound, so no check at the ports can
                                                    tell it from a correct capture.
 =================================================  ===================================================
+
+Output port transitions are read twice by ``make port-transitions``, which
+``make signoff`` runs after ``make handoff``: from the top's slow hand-off
+Liberty at 10 fF (``checks/port_transitions.py``), and by STA at the ports
+of the routed top with its parasitics (``checks/port_transitions.tcl``).
+The Liberty reading alone is not enough. The abstract gives the buffer's own
+transition and shows the wire to the port only as the pin's capacitance
+(33.7 fF on ``scan_out[23]``), so that reading passed release 1.1's view at
+79.7 ps worst, and only the STA reading fails it. In run r34 the worst
+output of release 1.2 reads 93.1 ps by STA (``m_axis_tdata[62]``) and
+79.9 ps in the Liberty view (``scan_out[37]``), and the final report made no
+swap on any output's driver.

@@ -52,6 +52,9 @@ r32    nce_top     release run: signoff PASS    +4.22      0           +0.79    
 r32    eco1        ECO run 1: signoff FAIL      +3.40      0           +1.39     0         0    3,813
 r32    eco1        ECO run 2: signoff PASS      +2.51      0           +0.36     0         0    3,814
 r33    eco1        ECO run 3 (hold cell): PASS  +2.51      0           +0.65     0         0    3,814
+r34    nce_top     trial, global route          +3.19 GR   0           +11.99 GR 0         -    -
+r34    nce_slice   release run: signoff PASS    +19.29     0           +5.32     0         0    4,159
+r34    nce_top     release run: signoff FAIL    -12.58     -0.031      +13.76    0         0    3,819
 =====  ==========  ===========================  =========  ==========  ========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -91,3 +94,4 @@ Records
    r31_release_run
    r32_release_1_1
    r33_eco_hold_and_release_run
+   r34_release_1_2
