@@ -235,12 +235,35 @@ the miss and ran out of LVT swaps::
    Setup swap, round 1: 4 endpoints under 3 ps, 0 cells to LVT
    Setup swap after, 16 cells swapped:   worst slack max -10.28
 
-Fix, for the next attempt. The miss needs drive, not threshold: a
-repeater on the port wire, or a stronger cell than the BUFx2 rebuffer.
-An STA trial of both on this database is under way when this record is
-written and is not part of it. The miss stands in ``signoff/pending`` with
-flat timing, which reads the same path at -13 ps. It is the first
-attempt, and release 1.1 stays the release.
+Fix, for the next attempt. The miss needs drive, not threshold. An STA
+trial on this run's database and SPEF (``replace_cell`` with the extracted
+wires kept, func at SS, 5% OCV; its baseline equals sign-off's, -12.6 ps,
+5 endpoints, -30.9 ps) read:
+
+=====================================  ========  =======  ==========
+change                                 WNS (ps)  failing  TNS (ps)
+=====================================  ========  =======  ==========
+none                                   -12.6     5        -30.9
+``rebuffer4826`` to BUFx3_L            -4.7      2        -6.1
+``rebuffer4826`` to BUFx4_L            -4.3      2        -5.5
+``rebuffer4826`` to BUFx6f_L           -7.0      2        -10.7
+``input1058`` to BUFx12f_L             -5.5      2        -10.6
+``u_ingress/_1417_`` to INVx5_L        -10.5     3        about -23
+repeater halfway on the port wire      worse     6        estimate
+=====================================  ========  =======  ==========
+
+Only two of the five endpoints lie behind ``rebuffer4826``; the other
+three hang on ``place3199`` from the same NAND2, which the larger rebuffer
+loads more. The rebuffer at BUFx4_L with the port buffer at BUFx12f_L
+should close all five (about +7 ps and +2.8 ps at the worst two, inferred
+from the single trials; the combined trial did not run). Hold at those
+endpoints stays above 140 ps at SS and the design's worst hold at FF at
++13.8 ps in every trial. Both cells are wider than the ones they replace
+and their rows are full beside them, so the change needs a legalized
+placement and a route of the touched nets, as a scripted ECO stage on the
+routed top or as sizing before route. The miss stands in
+``signoff/pending`` with flat timing, which reads the same path at -13 ps.
+It is the first attempt, and release 1.1 stays the release.
 
 Figures against release 1.1
 ---------------------------
@@ -336,5 +359,6 @@ slices' 480.7 to 533.1 ps and put in no buffer. The early end is now
 stands alone in the new tree was not checked.
 
 Not run or not checked here: ``make release-1.0`` and ``make
-release-1.1`` (about four and a half and five and a half hours); the STA
-trial of the setup fix, which had not finished.
+release-1.1`` (about four and a half and five and a half hours); the
+combined STA trial of the two upsizes; FF hold at the five endpoints
+themselves.
