@@ -129,6 +129,15 @@ export NCE_LEAF_SPLIT_UM = 30
 # Extraction read hold up to 26 ps worse than the global-route estimate
 # where leaf clock nets had wandered (r17), so repair keeps 15 ps
 export HOLD_SLACK_MARGIN = 15
+# Setup repair aims 30 ps above zero (after the tree and at global route,
+# and in the floorplan step's sizing).
+# Sign-off of r34 read the s_axis_tvalid paths into the ingress beat clock
+# gates 15 to 23 ps worse than the global-route estimate after repair (beat
+# gate 7: +2.1 ps estimated, -12.6 ps signed off), and the other ingress
+# endpoints within 30 ps of zero at sign-off up to 27 ps worse; repair with
+# no margin had stopped at +2.1 ps. Repair at global route with this margin
+# on r34's database reached +29.4 ps with 6 buffers and 13 resized cells
+export SETUP_SLACK_MARGIN = 30
 
 # Routing
 export MIN_ROUTING_LAYER = M2
