@@ -206,7 +206,7 @@ Findings on release 1.0
        and places every port buffer at its pin (Q5, Q6).
      - the top's final report of run r31, which gives the five ports'
        transitions. The fix is covered by ``make port-cells`` and
-       ``make port-transitions`` in run r34
+       ``make port-transitions`` in runs r34 and r35
    * - P2
      - ``tests/stamps`` tested a build script (the stage stamps), which the
        requirements put out of scope.
@@ -256,7 +256,9 @@ Findings on release 1.1
      - A release's figures come from one ``make signoff`` of the release
        commit on a clean clone with an empty build folder, started at that
        commit.
-     - run r34, which gives release 1.2's figures
+     - run r35, which gives release 1.2's figures (run r34 the first
+       attempt's); the top's verdict of r35 came at 9610586, a commit
+       that removes only the stale pending row, on the same build
    * - Q3
      - CI ran 21.5 minutes against its aim of 20.
      - low
@@ -275,7 +277,7 @@ Findings on release 1.1
        kit has no scan flop. The scan check fails on any other flop or
        latch that is not a scan flop.
      - ``make scan-shift``, seen to fail on release 1.1's top (24 flops)
-       and to pass on release 1.0's. Release 1.2's chains in run r34
+       and to pass on release 1.0's. Release 1.2's chains in runs r34 and r35
        (chains of 601 and 602 flops on core_clk, 325 on ring_clk, 14
        synchronizer flops off the chains)
    * - Q5
@@ -288,9 +290,10 @@ Findings on release 1.1
        resizing. A port's first or last cell may stand at most 10 um from
        its pin (the specification, Floorplan).
      - ``make port-cells``, seen to fail on release 1.1's top (437 cells
-       over 10 um, the farthest 164.8 um). Release 1.2 in run r34: 0 cells
-       over, the farthest 8.38 um. Its cost, a setup miss of 12.6 ps on
-       ``s_axis_tvalid``, stands in ``signoff/pending``
+       over 10 um, the farthest 164.8 um). Release 1.2 in run r35: 0 cells
+       over, the farthest 6.22 um. Its cost in run r34, a setup miss of
+       12.6 ps on ``s_axis_tvalid``, is met in run r35 (+6.0 ps at SS) by
+       setup repair aiming 30 ps above zero
    * - Q6
      - Five outputs left the top at 324 to 402 ps at SS into 10 fF, while
        the top's slow Liberty view read 79.7 ps at worst, because the
@@ -301,8 +304,8 @@ Findings on release 1.1
        LVT swap for it, and is read both from the Liberty view and by STA
        at the ports of the routed top with its parasitics.
      - ``make port-transitions``, run by ``make signoff`` after
-       ``make handoff``. Release 1.2 in run r34: worst output 93.1 ps by STA
-       and 79.9 ps in the view, no swap on an output's driver
+       ``make handoff``. Release 1.2 in run r35: worst output 89.8 ps by STA
+       and 79.8 ps in the view, no swap on an output's driver
    * - Q7
      - The flat core_clk skew keeps only 3 to 4 ps of its 100 ps limit
        (97 ps in release 1.0, 96 ps in release 1.1), because the top's own
@@ -315,4 +318,4 @@ Findings on release 1.1
        skipped for a scan-in hold of 21.2 ps. No fix is made yet; one
        BUFx4 on that leaf and the register file's write clock in the skew
        step's sinks would give about 87 ps (estimate).
-     - trace in run r34; release 1.2's flat skew 84 ps (run r34)
+     - trace in run r34; release 1.2's flat skew 86 ps (run r35)

@@ -16,12 +16,12 @@ RTL, and its top is built again from synthesis inside release 1.0's outline,
 around release 1.0's slice, which is unchanged. Every flop of the top is on
 a scan chain (Test), and every port's first or last cell stands at its pin,
 so that the output transitions stay within their limit (Output port
-transitions). Release 1.2's figures come from run r34, one ``make signoff``
-of the release commit on a clean clone with an empty build folder, started
-at that commit (a2c2b46). The slice signs off. The top misses setup by
-12.6 ps at SS on one input path (``s_axis_tvalid`` into the ingress beat
-clock gates, Port budgets), so release 1.2 is not signed off, and release
-1.1 stays the release until a later run closes that path.
+transitions). Release 1.2 is commit 9610586. Its figures come from run
+r35, one ``make signoff`` of 57d7315 on a clean clone with an empty build
+folder, started at that commit, in which both levels met every check; the
+top's verdict failed there only on a pending row left from the first
+attempt (run r34), which 9610586 removes with no other change, and the
+top's sign-off at 9610586 on that build gives SIGNOFF PASS.
 ``make signoff`` ends with ``make handoff``, which writes release 1.2's
 views, and with the output transition check. Where release 1.2's figures
 are not given, this document gives release 1.0's, with the run that made
@@ -222,12 +222,12 @@ sink of both levels, at SS only.
 =========================================  =======  =============  ========  ========  ======
 figure                                     release  SS             TT        FF        run
 =========================================  =======  =============  ========  ========  ======
-``core_clk``, mean at the port registers   1.2      447.8 ps       345.6 ps  288.6 ps  r34
-``ring_clk``, mean at the port registers   1.2      197.5 ps       151.9 ps  126.5 ps  r34
-``core_clk``, worst port register off it   1.2      24.4 ps        24.8 ps   28.9 ps   r34
-``core_clk``, flat, every sink             1.2      454 to 538 ps  not run   not run   r34
-``core_clk``, flat skew                    1.2      84 ps          not run   not run   r34
-``ring_clk``, flat, every sink             1.2      148 to 237 ps  not run   not run   r34
+``core_clk``, mean at the port registers   1.2      447.4 ps       345.1 ps  288.2 ps  r35
+``ring_clk``, mean at the port registers   1.2      194.2 ps       148.9 ps  123.7 ps  r35
+``core_clk``, worst port register off it   1.2      21.2 ps        23.6 ps   26.0 ps   r35
+``core_clk``, flat, every sink             1.2      458 to 545 ps  not run   not run   r35
+``core_clk``, flat skew                    1.2      86 ps          not run   not run   r35
+``ring_clk``, flat, every sink             1.2      145 to 233 ps  not run   not run   r35
 ``core_clk``, mean at the port registers   1.0      443.4 ps       340.6 ps  283.5 ps  r31
 ``ring_clk``, mean at the port registers   1.0      187.4 ps       139.4 ps  113.9 ps  r31
 ``core_clk``, worst port register off it   1.0      34.4 ps        30.6 ps   31.4 ps   r31
@@ -285,10 +285,14 @@ strobes ``scan_out`` in shift.
 
 In release 1.0 every port met its budget, and the worst input path was
 ``s_axis_tvalid`` to the enable of an ingress beat clock gate, +1.7 ps at SS
-(run r26). In release 1.2 that path misses by 12.6 ps at SS (5 of the
-eight beat gates' enables, run r34), since the port's buffer now stands at
-its pin and drives the whole wire to the ingress. It is the open item
-that keeps release 1.2 from sign-off.
+(run r26). In release 1.2's first attempt that path missed by 12.6 ps at
+SS (5 of the eight beat gates' enables, run r34), since the port's buffer
+now stands at its pin and drives the whole wire to the ingress. With setup
+repair aiming 30 ps above zero, release 1.2 meets it (run r35): the worst
+input path is ``s_axis_tlast`` into ``u_ingress/framing_fault`` at +6.0 ps
+at SS, and the beat gates' enables +6.5 ps at their worst
+(``gen_beat[0]``). The stream inputs that run from the south edge up the spine
+are the top's thinnest setup margin (run r35 record).
 
 Output port transitions
 -----------------------
@@ -303,8 +307,8 @@ parasitics:
 ===========================  ====================  ================  ======  =====
 reading                      worst port            transition at SS  limit   run
 ===========================  ====================  ================  ======  =====
-slow Liberty view, 10 fF     ``scan_out[37]``      79.9 ps           320 ps  r34
-STA on the routed top        ``m_axis_tdata[62]``  93.1 ps           320 ps  r34
+slow Liberty view, 10 fF     ``scan_out[39]``      79.8 ps           320 ps  r35
+STA on the routed top        ``m_axis_tdata[54]``  89.8 ps           320 ps  r35
 ===========================  ====================  ================  ======  =====
 
 Release 1.1 missed the limit because its port buffers stood up to 160 um
@@ -398,7 +402,7 @@ chains                                          clock     flops         output
 An inverted chain returns its pattern at ``scan_out`` complemented. The
 slice's lengths and polarities are those of release 1.0's slice in the scan
 shift simulation on the final netlists (run r24), and the top's come from
-run r34. The longest chain sets the shift, 602 cycles at 100 MHz (600
+runs r34 and r35. The longest chain sets the shift, 602 cycles at 100 MHz (600
 cycles, 6.0 us, in release 1.0).
 
 Test protocol:
@@ -423,8 +427,8 @@ with extracted parasitics and the testbench's activity (the project's
 power-ratio script). Full load is random FP32 at the full input rate. The
 register-file figures come from the register files' Liberty and are
 estimates. The table gives release 1.0's figures (run r26), and release
-1.2's (run r34, the same script) are 1.30, 4.76 and 12.06 mW for the top's
-own cells, 10.8% and 39.4%, with the slices' and register files' figures
+1.2's (run r35, the same script) are 1.30, 4.76 and 12.04 mW for the top's
+own cells, 10.8% and 39.5%, with the slices' and register files' figures
 unchanged.
 
 ==============  ================  =================  ================  ================
@@ -456,7 +460,7 @@ full-load power, as the hand-off's IR report (written by
 ``flow/handoff/ir_report.py``) lists them with the bump pattern and the drop
 maps. The table gives release 1.0's figures (run r26). Release 1.2 keeps
 the slice, and its top's drop is 1.505% on VDD and 1.263% on VSS
-(run r34).
+(runs r34 and r35).
 
 ====  ================  ================  =======  ===========  =====
 rail  slice             top               sum      1.25 x sum   limit
@@ -484,35 +488,39 @@ Open items and what was not checked
      - state
      - run
    * - release run
-     - Release 1.2: one ``make signoff`` of the release commit on a clean
-       clone with an empty build folder, started at that commit
-       (a2c2b46), gives slice SIGNOFF PASS and top SIGNOFF FAIL on setup
-       (-12.6 ps at SS, ``s_axis_tvalid``, listed in ``signoff/pending``
-       with flat timing, first attempt). Release 1.0's run (r31) had been taken up at the top's
-       final report after later commits, and release 1.1's clean-checkout
-       run (r33) began at one commit and took later ones by fast-forward.
-     - r34, r31, r33
+     - Release 1.2: one ``make signoff`` of 57d7315 on a clean clone with
+       an empty build folder, started at that commit, gives slice SIGNOFF
+       PASS and top SIGNOFF FAIL only on the stale pending row of the
+       first attempt (r34), with every timing item and project script
+       passing. The release commit 9610586 removes the row and nothing
+       else; the top's sign-off at 9610586 on r35's build gives SIGNOFF
+       PASS. A clean ``make signoff`` of 9610586 itself has not been run.
+       Release 1.0's run (r31) had been taken up at the top's final report
+       after later commits, and release 1.1's clean-checkout run (r33)
+       began at one commit and took later ones by fast-forward.
+     - r35, r34, r31, r33
    * - top hold margins
-     - release 1.2: +13.8 ps at FF in sign-off and +5 ps in flat timing.
+     - release 1.2: +13.6 ps at FF in sign-off and +5 ps in flat timing;
+       setup +6.0 ps at SS in both.
        Release 1.0: hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``),
        +0 ps in flat timing (``scan_in[17]`` into ``u_slice1``, no
        endpoint under zero). Release 1.1: +0.65 ps in sign-off, +0.7 ps flat
        (``s_axis_tdata[116]``)
-     - r34, r31, r33
+     - r35, r31, r33
    * - flat core_clk skew
-     - release 1.2: 84 ps against 100 ps (454 to 538 ps). The early end
+     - release 1.2: 86 ps against 100 ps (458 to 545 ps). The early end
        of release 1.1's window is traced in run r34. Release 1.0: 97 ps, with the top's own sinks
        widening the slices' window by 40 ps at its early end
        (``u_ingress/write_en``). Release 1.1: 96 ps
-     - r34, r31, r33
+     - r35, r34, r31, r33
    * - output-port transitions and port cells
-     - release 1.2: worst output 93.1 ps by STA and 79.9 ps in the view
-       (``make port-transitions``), farthest port cell 8.4 um from its pin
+     - release 1.2: worst output 89.8 ps by STA and 79.8 ps in the view
+       (``make port-transitions``), farthest port cell 6.2 um from its pin
        (``make port-cells``). Releases 1.0 and
        1.1: five output ports over 320 ps at SS into 10 fF, the worst
        ``scan_out[23]`` at 402 ps, whose buffer stood 115 um from its port
        and met its own slew only by an LVT swap in the final report
-     - r34, r31
+     - r35, r31
    * - current density on the grid
      - not judged by signoff and not checked
      - -

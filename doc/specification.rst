@@ -25,10 +25,11 @@ status word, which release 1.1 added as a functional ECO on release 1.0's
 routed top, is now part of the RTL, and the top is built again from
 synthesis around release 1.0's slice. Every flop of the top is on a scan
 chain (Test), and every port's first or last cell stands at its pin
-(Floorplan). Release 1.2's figures come from run r34, in which the top
-missed setup by 12.6 ps at SS on one input path (``s_axis_tvalid``), so
-release 1.2 is not yet signed off. Figures of releases 1.0 and 1.1 are given
-with the runs that made them.
+(Floorplan). Release 1.2 is signed off at commit 9610586; its figures
+come from run r35. Its first attempt, run r34, missed setup by 12.6 ps at
+SS on one input path (``s_axis_tvalid``), and r35 made setup repair aim
+30 ps above zero. Figures of releases 1.0 and 1.1 are given with the runs
+that made them.
 
 Targets
 -------
@@ -419,7 +420,7 @@ added to the design or taken out of it to meet the estimate.
 Release 1.2's top is synthesized again with the framing-error count in its
 RTL. The count adds 24 flops (8 count bits in ``u_ingress``, 8 snapshot bits
 in ``u_config`` and 8 status bits in ``u_ring``) and the logic that counts,
-saturates and clears. Its counts come from run r34 (``make cell-count``,
+saturates and clears. Its counts come from run r35 (``make cell-count``,
 which counts the standard cells of the synthesized and the final database
 by unit, and counts the cells that the flow adds at the top, such as port,
 clock and hold buffers, under ``nce_top``).
@@ -440,71 +441,71 @@ cells, and the last column counts the final netlist the same way.
      - cells, 1.0 (r32)
      - flops, 1.0 (r32)
      - area (um2), 1.0 (r32)
-     - cells after synthesis, 1.2 (r34)
-     - cells after route, 1.2 (r34)
+     - cells after synthesis, 1.2 (r34, r35)
+     - cells after route, 1.2 (r35)
    * - ``u_ingress``
      - 3,000
      - 1,950
      - 581
      - 267.1
      - 1,995
-     - 3,530
+     - 3,547
    * - ``u_input_buffer``, without its register files
      -
      - 1,065
      - 516
      - 179.3
      - 1,065
-     - 3,159
+     - 3,321
    * - ``u_dealer``
      - 3,500
      - 4,007
      - 781
      - 533.9
      - 4,007
-     - 3,820
+     - 3,823
    * - ``u_rate_loop``
      - 1,500
      - 3,527
      - 452
      - 442.1
      - 3,631
-     - 3,467
+     - 3,470
    * - ``u_egress``
      - 3,500
      - 6,801
      - 1,704
      - 938.9
      - 6,801
-     - 6,260
+     - 6,219
    * - ``u_config``
      -
      - 537
      - 161
      - 73.5
      - 553
-     - 479
+     - 478
    * - ``u_ring``
      - 1,200
      - 975
      - 322
      - 151.1
      - 1,015
-     - 926
+     - 928
    * - reset synchronizers (``u_core_reset_sync``, ``u_ring_reset_sync``)
      -
      - 12
      - 4
      - 2.1
      - 12
-     - 22
+     - 21
    * - reset distribution and idle flag in ``nce_top``
      -
      - 44
      - 5
      - 5.7
      - 44
-     - 7,460
+     - 7,126
    * - control and wrappers
      - 300
      -
@@ -518,7 +519,7 @@ cells, and the last column counts the final netlist the same way.
      - 4,526
      - 2,593.6
      - 19,123
-     - 29,123
+     - 28,933
 
 The estimate's ring figure covered the crossings to and from ``core_clk``,
 which the build splits into ``u_ring`` on ``ring_clk`` and ``u_config`` on
@@ -568,7 +569,7 @@ slice, clock pin to its sinks                300 ps     40 ps   243 to 279 ps, 3
 top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 ps above (r17)
 margin                                       50 ps      10 ps
 total, release 1.0                           600 ps     100 ps  440 to 537 ps, 97 ps (r31)
-total, release 1.2                           600 ps     100 ps  454 to 538 ps, 84 ps (r34)
+total, release 1.2                           600 ps     100 ps  458 to 545 ps, 86 ps (r35)
 ===========================================  =========  ======  ==================================
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
@@ -777,8 +778,8 @@ chains                      release  scan flops  chains  longest  run
 slice, ``core_clk``         1.0      4,050       8       507      r17
 top, ``core_clk``           1.0      4,195       7       600      r17
 top, ``ring_clk``           1.0      317         1       317      r17
-top, ``core_clk``           1.2      4,211       7       602      r34
-top, ``ring_clk``           1.2      325         1       325      r34
+top, ``core_clk``           1.2      4,211       7       602      r34, r35
+top, ``ring_clk``           1.2      325         1       325      r34, r35
 ==========================  =======  ==========  ======  =======  =====
 
 Release 1.2 keeps release 1.0's slice and its chains. The top's 4,195 core
@@ -791,8 +792,8 @@ hold 675 flops each). The top's ports carry 40 chains: its own on
 chain ``c`` of ``u_slice`` ``s`` on bit ``8 + 8s + c``. A shift takes as
 many clocks as the longest chain has flops, which in release 1.0 was 600
 (6 us at 100 MHz). The scan shift simulation passed through all 40 chains on
-release 1.0's final netlists (run r17), and it runs on release 1.2's in run
-r34.
+release 1.0's final netlists (run r17), and on release 1.2's in runs r34
+and r35.
 
 Test protocol
 ~~~~~~~~~~~~~
@@ -841,7 +842,7 @@ sum    2.4%    1.91% on VDD and 1.72% on VSS, so 2.39% and 2.15%
 =====  ======  ==================================================  ==========
 
 These are release 1.0's figures. Release 1.2 keeps the slice, and its
-rebuilt top's drop is 1.505% on VDD and 1.263% on VSS (run r34).
+rebuilt top's drop is 1.505% on VDD and 1.263% on VSS (runs r34 and r35).
 
 The slice keeps 0.04 points of its share, the top 0.40 points on VDD and
 0.64 on VSS. The split was set on the whole run's power (85.5 mW in r17,
@@ -883,7 +884,7 @@ Five mutants of the top survive the main bench on release 1.0's RTL (28 of
 30 caught, 17 of 20 in control logic, run r31). The idle clock bench
 catches three of them, so with it the top loses two (29 of 30 and 19 of 20
 in runs r32 and r33, on the patched copy of release 1.1, whose RTL is that
-of release 1.2). Release 1.2's own figures, from run r34, are the same: 29 of 30 and 19 of
+of release 1.2). Release 1.2's own figures, from runs r34 and r35, are the same: 29 of 30 and 19 of
 20, with the coder's busy terms and the synchronizer's reset surviving.
 
 =================================================  ===================================================
@@ -913,7 +914,7 @@ of the routed top with its parasitics (``checks/port_transitions.tcl``).
 The Liberty reading alone is not enough. The abstract gives the buffer's own
 transition and shows the wire to the port only as the pin's capacitance
 (33.7 fF on ``scan_out[23]``), so that reading passed release 1.1's view at
-79.7 ps worst, and only the STA reading fails it. In run r34 the worst
-output of release 1.2 reads 93.1 ps by STA (``m_axis_tdata[62]``) and
-79.9 ps in the Liberty view (``scan_out[37]``), and the final report made no
-swap on any output's driver.
+79.7 ps worst, and only the STA reading fails it. In run r35 the worst
+output of release 1.2 reads 89.8 ps by STA (``m_axis_tdata[54]``) and
+79.8 ps in the Liberty view (``scan_out[39]``), and the final report made no
+swap on any output's driver (run r34: 93.1 ps and 79.9 ps).

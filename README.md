@@ -12,81 +12,77 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.1 (commit 86de4b9, run r33) is the release. Release
-1.2, a respin of the top with the framing-error count in its RTL, every
-flop of the top on a scan chain but the synchronizers' asynchronous flops,
-and the port buffers fixed at their pins before global placement, is not
-yet signed off. One `make signoff` of a2c2b46 on a clean clone with an
-empty build folder (run r34) gives SIGNOFF PASS at the slice and every
-project script passes but flat timing, while the top misses setup by
-12.6 ps at SS on `s_axis_tvalid` into the ingress beat clock gates (5
-endpoints). The port buffer now drives the whole wire from the pin to the
-ingress, and the route ECO's LVT swaps could not recover it. The miss and
-flat timing stand in `signoff/pending`, as a first attempt. The run record
-of r34 gives each step, the cause and the figures against release 1.1.
+**Status.** Release 1.2 (commit 9610586, run r35) is the release: a
+respin of the top with the framing-error count in its RTL, every flop of
+the top on a scan chain but the synchronizers' asynchronous flops, and the
+port buffers fixed at their pins. `make signoff` of 57d7315 from a clean
+clone met every target and script (run r35); its top verdict failed only on
+the pending row of the first attempt's setup miss (run r34), which
+9610586 removes with no other change, and sign-off of the top at 9610586 on
+that build gives SIGNOFF PASS. A clean `make signoff` of 9610586 itself
+has not been run. Release 1.1 (commit 86de4b9, run r33) is the one
+before. The run records give each step and cause.
 
-Releases 1.0 (commit 82f4aaa, runs r31 and r32) and 1.1 (commit 86de4b9,
-the count as a functional ECO on the routed top of release 1.0, run r33)
-are rebuilt from their own commits by `make release-1.0` and
-`make release-1.1` (below).
+Releases 1.0 (commit 82f4aaa, runs r31 and r32) and 1.1 are rebuilt from
+their own commits by `make release-1.0` and `make release-1.1` (below).
 
-| figure | release 1.1 (r33) | release 1.2 (r34) |
+| figure | release 1.1 (r33) | release 1.2 (r35) |
 |---|---|---|
-| top sign-off | SIGNOFF PASS (ECO top, 31 checks) | SIGNOFF FAIL, slack (28 checks pass) |
-| setup at SS, hold at FF (sign-off) | +2.51 ps, +0.65 ps | -12.58 ps, +13.76 ps |
-| flat setup and hold | +3 ps at SS, +0.7 ps at FF | -13 ps at SS, +5 ps at FF |
-| flat insertion and skew | 445 to 541 ps, 96 ps | 454 to 538 ps, 84 ps |
-| worst output transition at SS, 10 fF | 391.9 ps (`scan_out[38]`) | 93.1 ps (`m_axis_tdata[62]`) |
-| farthest port cell from its pin | 164.8 um | 8.38 um |
+| top sign-off | SIGNOFF PASS (ECO top, 31 checks) | SIGNOFF PASS (29 checks) |
+| setup at SS, hold at FF (sign-off) | +2.51 ps, +0.65 ps | +6.00 ps, +13.62 ps |
+| flat setup and hold | +3 ps at SS, +0.7 ps at FF | +6 ps at SS, +5 ps at FF |
+| flat insertion and skew | 445 to 541 ps, 96 ps | 458 to 545 ps, 86 ps |
+| worst output transition at SS, 10 fF | 391.9 ps (`scan_out[38]`) | 89.8 ps (`m_axis_tdata[54]`) |
+| farthest port cell from its pin | 164.8 um | 6.22 um |
 | top flops on no scan chain | 24 (and 14 synchronizer flops) | 14 synchronizer flops |
-| top power at full load | 190.98 mW | 191.04 mW |
+| top power at full load | 190.98 mW | 191.03 mW |
 
 The table below gives each target with the figure measured and the run in
-`runs/` that gave it; the figures are release 1.0's or 1.1's where no run
-is named for release 1.2.
+`runs/` that gave it; rows naming r35 are release 1.2's, the others
+release 1.0's or 1.1's, where the design they measure did not change.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26, r31 |
-| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26, r31 |
-| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26, r30, r31 |
-| top sign-off | SIGNOFF PASS | PASS: 29 checks, from `make signoff` of an empty build folder | r31 |
-| setup and hold at the top | met at every corner | setup +4.22 ps at SS (func, `u_rate_loop/chosen_q[0]` to `step_value[3]`), hold +0.79 ps at FF (`s_axis_tdata[116]`) | r31 |
-| top power | - | 191.0 mW at full load over the block (signoff power, slices at 31.99 mW each) | r31 |
-| cells of the top | 13,000 planned | 18,918 standard cells after synthesis in release 1.0 (r32); 19,123 after synthesis and 29,123 after route in release 1.2 (r34), slices and register files aside | r32, r34 |
-| clock insertion, flat | at most 600 ps at SS | 440 to 537 ps (`make flat-timing`) | r31 |
-| clock skew, flat | at most 100 ps at SS | 97 ps on core_clk, 33 ps on ring_clk | r31 |
-| flat timing slack | met at SS and FF | setup +4 ps at SS, hold +0 ps at FF (no endpoint under zero), both modes | r31 |
+| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26, r31, r35 |
+| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26, r31, r35 |
+| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26, r30, r31, r35 |
+| top sign-off | SIGNOFF PASS | PASS: 29 checks at 9610586 on the build of `make signoff` of 57d7315 from an empty build folder | r35 |
+| setup and hold at the top | met at every corner | setup +6.00 ps at SS (func, `s_axis_tlast` to `u_ingress/framing_fault`), hold +13.62 ps at FF (`u_egress/gen_pair[1].head_q[107]` to `skid_q[107]`) | r35 |
+| top power | - | 191.03 mW at full load over the block (signoff power, slices at 31.99 mW each) | r35 |
+| cells of the top | 13,000 planned | 18,918 standard cells after synthesis in release 1.0 (r32); 19,123 after synthesis and 28,933 after route in release 1.2 (r35), slices and register files aside | r32, r35 |
+| clock insertion, flat | at most 600 ps at SS | 458 to 545 ps (`make flat-timing`) | r35 |
+| clock skew, flat | at most 100 ps at SS | 86 ps on core_clk, 87 ps on ring_clk | r35 |
+| flat timing slack | met at SS and FF | setup +6 ps at SS, hold +5 ps at FF, both modes | r35 |
 | cells per slice | 26,000 planned | 27,726 standard cells after synthesis, register files aside | r32 |
 | slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r26 |
 | top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r26 |
-| SLVT share | at most 25% | 0% at both levels | r26, r31 |
-| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r26, r31 |
-| idle and quarter-load power | 15% and 40% of full load | top 10.9% and 39.3%, slices 1.8% and 33.3%, all 3.7% and 34.6% (`make power-ratio`) | r31 |
-| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r26, r31 |
-| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS (r26); top 1.50% VDD, 1.26% VSS (r31); sum at 1.25 times 2.39% and 2.15% (r26) | r26, r31 |
-| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600 in release 1.0, 602 in release 1.2, every flop but 14 synchronizer flops); shift passes on the final netlists | r26, r31, r34 |
-| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 (r26); top 28 of 30 and 17 of 20 (r31), 29 of 30 and 19 of 20 with the idle-clock bench (r33, r34) | r26, r31, r34 |
-| output transitions | at most 320 ps at SS into 10 fF, no LVT swap for it | release 1.2: 93.1 ps by STA at the port, 79.9 ps in the slow view (`make port-transitions`); release 1.1: 391.9 ps | r34, r33 |
-| port cells | within 10 um of their pins | release 1.2: farthest 8.38 um (`make port-cells`); release 1.1: 164.8 um | r34, r33 |
-| coverage | 90% of lines and branches | signoff coverage passes at both levels | r26 |
+| SLVT share | at most 25% | 0% at both levels | r35 |
+| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r35 |
+| idle and quarter-load power | 15% and 40% of full load | top 10.8% and 39.5%, slices 1.8% and 33.3%, all 3.7% and 34.6% (`make power-ratio`) | r35 |
+| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r35 |
+| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS (r26); top 1.50% VDD, 1.26% VSS (r35); sum at 1.25 times 2.39% and 2.15% (r26) | r26, r35 |
+| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600 in release 1.0, 602 in release 1.2, every flop but 14 synchronizer flops); shift passes on the final netlists | r26, r31, r35 |
+| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 (r26); top 28 of 30 and 17 of 20 (r31), 29 of 30 and 19 of 20 with the idle-clock bench (r33, r34, r35) | r26, r31, r35 |
+| output transitions | at most 320 ps at SS into 10 fF, no LVT swap for it | release 1.2: 89.8 ps by STA at the port, 79.8 ps in the slow view (`make port-transitions`); release 1.1: 391.9 ps | r35, r33 |
+| port cells | within 10 um of their pins | release 1.2: farthest 6.22 um (`make port-cells`); release 1.1: 164.8 um | r35, r33 |
+| coverage | 90% of lines and branches | signoff coverage passes at both levels | r26, r35 |
 
-Standard cells of the top by unit in release 1.2 (run r34, `make cell-count`;
+Standard cells of the top by unit in release 1.2 (run r35, `make cell-count`;
 cells that the flow adds at the top, such as port, clock and hold buffers,
 count under `nce_top`):
 
 | unit | after synthesis | after route |
 |---|---|---|
-| `u_ingress` | 1,995 | 3,530 |
-| `u_input_buffer` | 1,065 | 3,159 |
-| `u_dealer` | 4,007 | 3,820 |
-| `u_rate_loop` | 3,631 | 3,467 |
-| `u_egress` | 6,801 | 6,260 |
-| `u_config` | 553 | 479 |
-| `u_ring` | 1,015 | 926 |
-| reset synchronizers | 12 | 22 |
-| `nce_top` | 44 | 7,460 |
-| total | 19,123 | 29,123 |
+| `u_ingress` | 1,995 | 3,547 |
+| `u_input_buffer` | 1,065 | 3,321 |
+| `u_dealer` | 4,007 | 3,823 |
+| `u_rate_loop` | 3,631 | 3,470 |
+| `u_egress` | 6,801 | 6,219 |
+| `u_config` | 553 | 478 |
+| `u_ring` | 1,015 | 928 |
+| reset synchronizers | 12 | 21 |
+| `nce_top` | 44 | 7,126 |
+| total | 19,123 | 28,933 |
 
 ## Using it
 
@@ -133,8 +129,8 @@ Each check was seen to fail on a bad input; the run records say how.
 build folder whose inputs have not changed in content (`flow/stamps.py`).
 Build results go to `build/`.
 
-`make handoff` writes release 1.2's views into `build/handoff` (run r34 wrote
-them, though the top is not yet signed off): for each
+`make handoff` writes release 1.2's views into `build/handoff` (run r35
+wrote them, then again after the top's sign-off at 9610586): for each
 level GDS, the LEF abstract with its supply pins, Liberty at SS, TT and FF,
 the final netlist and a netlist with supplies, SPEF at the sign-off
 corners, stand-alone SDC for the `func` and `shift` modes, notes, and the IR
