@@ -179,18 +179,22 @@ flow's ``open_5_3_fillcell`` with ``6_eco_before.spef``, slow corner)::
           1.2360   data required time
 
 The same path read +6.1 ps on the final global-route database (32.6 fF,
-265 ps at ``place4307/Y``), and repair had left every endpoint at +30.8 ps
-or more before the hold step at the pin. That step put in 3,554 buffers
+265 ps at ``place4307/Y``), while repair had read every endpoint at
++30.8 ps or more when it stopped. After it the step legalized and routed
+the changed nets again, and the hold step at the pin put in 3,554 buffers
 and legalized once more (``total displacement 12963.7 u``, ``max
-displacement 10.5 u``, ``delta HPWL 3 %``), with no setup repair after it,
-so part of the margin went there; extraction took the rest (the wire's
-delay into the AND2 and its slew). The route ECO's slew step buffered the
-net halfway (its pin read 370 ps), and its setup swaps brought the worst to
+displacement 10.5 u``, ``delta HPWL 3 %``), with no setup repair after
+either. The 24.7 ps lost on this path between repair and the final
+global-route database came from those steps; how much from each was not
+measured. Extraction then took 38 ps more (the wire's delay into the AND2
+and its slew, and the clock arrivals). The route ECO's slew step buffered the
+net halfway (its pin read 370 ps; the final netlist drives ``_2468_/B``
+from ``slew_eco_net_12792``), and its setup swaps brought the worst to
 +7.6 ps on the flow's extraction; sign-off reads +6.0 ps on
 ``s_axis_tlast`` into ``u_ingress/framing_fault``. The setup margin of
-release 1.2 is therefore thin, and its cause is known: two weak buffers on
-a long input wire, and a hold step that moves cells after the last setup
-repair. Not changed in this run.
+release 1.2 is therefore thin. The trace points to two weak buffers on a
+long input wire and to steps that move cells after the last setup repair.
+Not changed in this run.
 
 Figures against release 1.1
 ---------------------------
