@@ -460,12 +460,26 @@ class RateLoop(unittest.TestCase):
     def test_zero_blocks_hold(self):
         loop = nce.RateLoop()
         loop.take(7, 100, 3000, 5, False)
-        before = (loop.state, loop.peak, loop.last_block, loop.gain_for(nce.FORMAT_FP32))
+        before = (loop.state, loop.peak, loop.gain_for(nce.FORMAT_FP32))
         for n in range(100):
             self.assertFalse(loop.take(8 + n, -2000 + n, 136, 0, True))
-        after = (loop.state, loop.peak, loop.last_block, loop.gain_for(nce.FORMAT_FP32))
+        after = (loop.state, loop.peak, loop.gain_for(nce.FORMAT_FP32))
         self.assertEqual(before, after)
+        # zero blocks move the order reference
+        self.assertEqual(loop.last_block, 107)
+        self.assertFalse(loop.take(106, 0, 3000, 5, False))
         self.assertFalse(nce.RateLoop().take(0, 0, 136, 0, True))
+
+    def test_long_zero_run(self):
+        # 32767 zero blocks and more leave the loop following the data
+        for run in (32767, 32768, 70000):
+            loop = nce.RateLoop(nce.Settings(loop_shift=0))
+            self.assertTrue(loop.take(7, 260, 2000, -9, False))
+            for n in range(run):
+                self.assertFalse(loop.take(8 + n, 0, 136, 0, True))
+            self.assertTrue(loop.take(8 + run, 260, 936, 21, False), run)
+            self.assertEqual(loop.gain_for(nce.FORMAT_FP32), 16, run)
+            self.assertTrue(loop.take(9 + run, 16, 936, 21, False), run)
 
     def test_wrap_comparison(self):
         loop = nce.RateLoop()
@@ -483,9 +497,10 @@ class RateLoop(unittest.TestCase):
                                          (0x0001, 20, 3000, 5, False),
                                          (0x0000, 30, 3000, 5, False)]))
         self.assertEqual(loop.last_block, 1)
-        # the latest is a zero block, so the others are dropped with it
+        # the latest is a zero block, so the others are dropped with it, and
+        # the zero block becomes the order reference
         self.assertFalse(loop.take_cycle([(2, 0, 3000, 5, False), (3, 0, 136, 0, True)]))
-        self.assertEqual(loop.last_block, 1)
+        self.assertEqual(loop.last_block, 3)
 
     def test_peak_cap(self):
         loop = nce.RateLoop(nce.Settings(loop_shift=0))

@@ -59,6 +59,7 @@ class RateLoop:
 
     def reset(self):
         self.taken = False
+        self.seen = False
         self.last_block = 0
         self.state = 0
         self.peak = 0
@@ -68,17 +69,20 @@ class RateLoop:
         self.settings = _settings(settings)
 
     def take(self, m, gain_m, L, peak, zero):
-        """Offer one sizing result. Returns True when it was taken."""
+        """Offer one sizing result. Returns True when it was taken. A result
+        later than the last result in order, or the first one, becomes the
+        order reference, zero blocks included; only a non-zero one is taken."""
         m &= 0xFFFF
-        if zero:
+        if self.seen and not later(m, self.last_block):
             return False
-        if self.taken and not later(m, self.last_block):
+        self.seen = True
+        self.last_block = m
+        if zero:
             return False
         settings = self.settings
         step = (log2q(settings.target_bits) - log2q(block_size(L))) >> settings.loop_shift
         self.state = min(max(gain_m + step, settings.gain_min), settings.gain_max)
         self.peak = peak
-        self.last_block = m
         self.taken = True
         return True
 
