@@ -326,24 +326,26 @@ pin rises, and acts on its inputs from the fourth. While a domain is in
 reset its ports take no transfer: ``s_axis_tready`` and ``m_axis_tvalid``
 are held low by the asynchronous reset itself, and the ring ignores
 ``ring_shift``, ``ring_update`` and ``ring_capture``. A domain's clock must
-run for its release to take effect.
+run for its release to take effect. The interface document, Top ports, says
+when ``ring_clk`` may stop.
 
-A core reset alone clears every core flop and drops the blocks in flight,
-with their headers and packets not yet sent. The settings stay in the ring.
-After the release the core asks the ring for its settings and holds
+A core reset alone clears every core flop and drops the blocks in flight, with
+their headers and packets not yet sent. The settings stay in the ring. After
+the release the core asks the ring for its settings and holds
 ``s_axis_tready`` low until it has them. Block numbers restart at the ring's
 ``first_block``, and the first header carries the restart bit. The receiver
-must then discard every header whose packet has not started and any packet
-without its ``tlast`` (specification, Output order). If the controller goes
-on with a block that the reset cut, the ingress takes the rest of it as a
-block with an early ``tlast`` and sets the framing error, and framing is in
-step again from the next block.
+must then discard every header whose packet has not ended with its ``tlast``,
+and any packet without its ``tlast`` (specification, Output order). If the
+controller goes on with a block that the reset cut, the ingress takes the rest
+of it as a block with an early ``tlast`` and sets the framing error, and
+framing is in step again from the next block.
 
-A ring reset alone sets the ring's settings and shift register to their
-defaults, clears its status copy, and drops a pending request to the core.
-The core keeps the settings that it holds until the next update. A load that
-the core has already seen requested may still complete with the old value,
-because the transfer register has no reset.
+A ring reset alone sets the ring's settings register to its defaults, clears
+its shift register and status copy to 0, and drops a pending update and a
+raised request. The core keeps the settings that it holds until the next
+update. A load that the core has already seen requested may still complete
+with the value sent before the reset, because the transfer register has no
+reset.
 
 When both resets are asserted together, the safe release is the one in the
 ring bring-up below: the ring first, then the core after the settings are
@@ -375,8 +377,8 @@ follows these steps, which the testbench uses before each run:
 Settings can be changed at any time by steps 3 and 4, and they apply to
 every block dealt after the core loads them. A status read shifts the
 register, so a complete settings word must be shifted in again before the
-next update. The status is at most about 10 ring cycles old when it is
-captured.
+next update. How old a captured status can be is given in the register map,
+When the status is sampled.
 
 Test
 ----

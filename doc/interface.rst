@@ -47,6 +47,10 @@ port                      width  dir  clock      reset  meaning
 Chains ``8 + 8s`` to ``15 + 8s`` belong to ``u_slice`` ``s``. ``scan_en`` and
 ``test_mode`` are 0 in functional operation.
 
+``ring_clk`` may stop between ring accesses, but it must run for at least one
+period while ``core_rst_n`` is low. While it is stopped, no settings reach the
+core and the ring's status copy is not refreshed.
+
 Input stream
 ~~~~~~~~~~~~
 
@@ -181,25 +185,28 @@ the core is in reset reaches the core the same way, as its first load, and
 its ``first_block`` is used. Every testbench run brings the core up like
 this.
 
-``core_rst_n`` must be held low for at least one ``ring_clk`` period
-(8 ns). The core's level is low from the start of the reset to the seventh
-core edge after the release, and the ring must sample it low to tell a new
-request from the one it left up. With a shorter pulse, while the ring
-has a request up for a core that needed settings, the ring can miss the
-pulse. Both sides then wait, ``core_ready`` stays 0, ``s_axis_tready`` stays
-low and updates stay pending until a longer core reset, or a ring reset
-after which the ring sends its defaults. The testbench does not pulse the
-reset that briefly.
+``ring_clk`` runs for a period during every core reset (Top ports) so that
+the ring sees the reset. The core's level is low from the start of the reset
+to the seventh core edge after the release, and the ring must sample it low
+to tell a new request from the one it left up. If the ring misses the reset
+while it has a request up for a core that needed settings, both sides wait,
+``core_ready`` stays 0, ``s_axis_tready`` stays low and updates stay pending
+until a longer core reset, or a ring reset after which the ring sends its
+defaults. A shorter reset is harmless if the core held settings before it,
+because the level then rises from a low that the ring has already seen. The
+``idle`` run of the testbench uses one of half a core period.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-``ring_out`` goes low as soon as ``ring_rst_n`` falls. The ring's shift
-register, settings register and status copy take their reset values on the
-second ring edge, and a pending update and a raised request are dropped. A
-control on the first edge of the reset may act, but its effect is cleared on
-the second edge. The core and the streams go on, and the core keeps the
-settings that it holds.
+A ring reset of any length takes full effect. ``ring_out`` goes low as soon
+as ``ring_rst_n`` falls. On the second ring edge after the fall the shift
+register and the status copy are cleared to 0, the settings register takes
+its defaults, and a pending update and a raised request are dropped.
+``ring_out`` then reads 0 until new bits are shifted in or a capture loads the
+status. A control on the first edge after the fall may act, but its effect is
+cleared on the second edge. The core and the streams go on, and the core
+keeps the settings that it holds.
 
 The ring raises its request on the ring edge after the update edge, or later
 if another transfer is still under way. If ``ring_rst_n`` falls before that
@@ -323,9 +330,12 @@ packet word                                        first. A packet never starts 
 ``m_axis`` register against      ``backpressure``  With ``m_axis_tready`` low the beat holds, and the next one
 ``m_axis_tready``                                  waits in a skid register. The monitor checks the hold rule
                                                    in every run.
-rate loop results                -                 Results from several slices in one cycle: the latest block
-                                                   wins and the others are dropped. A result no later than
-                                                   the one last taken is dropped, and so is a zero block.
+rate loop results                -                 When several slices report in one cycle, the latest block
+                                                   wins and the others are dropped. A result whose block is
+                                                   not later than that of the last result in order is
+                                                   dropped. A zero block in order becomes the order
+                                                   reference but is not taken (the specification, Rate
+                                                   loop).
 framing error and                ``framing``       A new framing error wins over ``error_clear`` in the same
 ``error_clear``                                    cycle, so the error stays set. The run checks a clear that
                                                    follows the errors.
@@ -348,7 +358,8 @@ update during a core reset       every run         The settings reach the core a
                                                    reset, with their ``first_block``.
 core reset during a transfer     -                 The core ignores the request left up. The ring takes the
                                                    core's rising level as the answer and sends its latest
-                                                   settings again. The reset must be held for one ring period.
+                                                   settings again. ``ring_clk`` must run for a period during
+                                                   the reset (Top ports).
                                                    Run ``core_reset`` shows the transfer after the reset.
 ring reset during a transfer     ``ring_reset``    Decided by the request edge, as under Ring reset alone. The
                                                    core holds the old or the new settings whole.

@@ -92,31 +92,34 @@ values at two points: the mask and the format in the cycle in which it
 requests the block's first group from the input buffer, and the gain three
 cycles later.
 
-================  ==========================================================================
-field             acts from
-================  ==========================================================================
-``enable``        ``s_axis_tready`` follows it from cycle ``L+2``, so one more beat can be
-                  taken in cycle ``L+1``. Cleared in the middle of a block, it leaves the block
-                  open, neither padded nor dropped, and the rest of the block is taken once it
-                  is set again. Blocks already buffered are still dealt and coded.
-``error_clear``   A load with the bit set clears ``framing_error`` and ``framing_errors`` on
-                  edge ``L+1``. An error from a beat taken on edge ``L`` or later is set again
-                  or stays set, because a new error wins over the clear in the same cycle. The
-                  count starts again from such a beat, so a beat taken on edge ``L`` leaves it
-                  at 1. The bit stays set in the ring's settings register, so every later
-                  load clears again, including the one after a core reset. Write it back to 0
-                  with the next update.
-``version_mask``  Blocks whose first group is requested in cycle ``L+1`` or later.
-``loop_shift``    Sizing results that reach the rate loop's step stage in cycle ``L+1`` or
-                  later.
-``target_bits``   Sizing results that reach the step stage in cycle ``L+2`` or later.
-``gain_init``,    The gain offered to the dealer is clamped again on edge ``L+1``, so blocks
-``gain_min``,     whose first group is requested in cycle ``L-1`` or later are within the new
-``gain_max``      limits. The loop state is kept and clamped to the new limits. ``gain_init``
-                  is used only until the loop takes its first result after a core reset.
-``first_block``   Only the first load after a core reset. Blocks are then numbered in arrival
-                  order from ``first_block``, wrapping at 2^16. Later loads ignore the field.
-================  ==========================================================================
+==========================================  ==========================================================================
+field                                       acts from
+==========================================  ==========================================================================
+``enable``                                  ``s_axis_tready`` follows it from cycle ``L+2``, so one more beat can be
+                                            taken in cycle ``L+1``. Cleared in the middle of a block, it leaves the block
+                                            open, neither padded nor dropped, and the rest of the block is taken once it
+                                            is set again. Blocks already buffered are still dealt and coded.
+``error_clear``                             A load with the bit set clears ``framing_error`` and ``framing_errors`` on
+                                            edge ``L+1``. An error from a beat taken on edge ``L`` or later is set again
+                                            or stays set, because a new error wins over the clear in the same cycle. The
+                                            count starts again from such a beat, so a beat taken on edge ``L`` leaves it
+                                            at 1. The bit stays set in the ring's settings register, so every later
+                                            load clears again, including the one after a core reset. Write it back to 0
+                                            with the next update.
+``version_mask``                            Blocks whose first group is requested in cycle ``L+1`` or later.
+``loop_shift``                              Sizing results that reach the rate loop's step stage in cycle ``L+1`` or
+                                            later.
+``target_bits``                             Sizing results that reach the step stage in cycle ``L+2`` or later.
+``gain_init``, ``gain_min``, ``gain_max``   The gain offered to the dealer is clamped again on edge ``L+1``, so blocks
+                                            whose first group is requested in cycle ``L-1`` or later are within the new
+                                            limits. The loop state keeps the value that it was given, clamped to the
+                                            limits in force when its result was taken, and only the offered gain is
+                                            clamped to the new ones. Limits that are lowered and widened again before
+                                            the next result therefore give the old state back. ``gain_init`` is used
+                                            only until the loop takes its first result after a core reset.
+``first_block``                             Only the first load after a core reset. Blocks are then numbered in arrival
+                                            order from ``first_block``, wrapping at 2^16. Later loads ignore the field.
+==========================================  ==========================================================================
 
 A block whose first group is requested in cycle ``L-1`` or ``L`` therefore
 carries the old version mask with a gain under the new limits. The
@@ -139,13 +142,16 @@ offset  width  field                reset  meaning
                                            takes the last beat or forms the last padded row,
                                            wrapping at 2^16
 16      16     ``headers_out``      0      header beats taken on ``m_axis``, wrapping at 2^16
-32      13     ``gain_last``        0      gain ``G`` of the last block whose first group reached
-                                           a slice, signed
+32      13     ``gain_last``        0      gain ``G`` of the last block dealt, signed, changed on
+                                           the edge that hands the block's first group to its
+                                           slice
 45      1      ``framing_error``    0      sticky, set one core edge after the edge that takes a
                                            beat with an early ``tlast`` or a beat 15 without
                                            ``tlast``
-46      1      ``idle``             1      no block is open in the ingress and every closed block's
-                                           packet has left (its last word taken on ``m_axis``)
+46      1      ``idle``             1      1 while the core holds no block. It falls in the cycle
+                                           after the edge that takes a block's first beat, and
+                                           rises in the cycle after the edge that takes the last
+                                           word of the last block's packet on ``m_axis``.
 47      1      ``core_ready``       0      the core has loaded settings since its reset
 48      8      ``loads``            0      settings loads since the core reset, the first one
                                            included, wrapping at 256
@@ -176,12 +182,19 @@ The fields of one read therefore come from the same core cycle, and they are
 at most ten ring cycles (80 ns) old at the capture edge. A capture on the edge
 that copies a new snapshot gets the previous copy whole.
 
-During a core reset the core takes no snapshot, and after it the core waits
-63 core cycles more so that a handshake cut short by the reset has ended.
-Until the first snapshot after that, a capture returns the status from
-before the reset. After a ring reset every field reads 0, ``core_ready``
-included, until the ring copies its next snapshot, within about ten ring
-cycles of leaving reset.
+During a core reset the core takes no snapshot. The first snapshot after it
+records the status of the cycle after the 69th core edge after ``core_rst_n``
+rises, which is 63 cycles after the spine leaves reset, so that a handshake
+cut short by the reset has ended. Until the ring copies it, a capture returns
+the status from before the reset.
+
+After a ring reset every field reads 0, ``core_ready`` included, until the
+ring's first copy. The core's snapshot request stays up through a ring reset,
+so that copy is the snapshot that the core offered before or during the
+reset, and it can be as old as the reset. The copies after it are at most
+ten ring cycles old again. After ``ring_clk`` has stopped, a capture can
+likewise return status from before the stop until the ring's second copy
+after the clock starts again.
 
 Bring-up
 --------
@@ -194,6 +207,5 @@ Bring-up
 5. Capture the status and check ``core_ready`` and ``loads``.
 
 If the core leaves reset before the update, it loads the defaults
-(``enable`` = 1) and takes input under them until the update arrives. A
-core reset must be held for at least one ``ring_clk`` period, as the
-interface document explains under Resets.
+(``enable`` = 1) and takes input under them until the update arrives. The
+interface document, Top ports, says when ``ring_clk`` must run.

@@ -256,9 +256,9 @@ Packet words go out as they become ready.
 
 A receiver pairs the ``n``-th header with the ``n``-th packet. When a header
 has the restart bit set, the receiver must first discard every header whose
-packet has not started and any packet without its ``tlast``, because a core
-reset drops the blocks in flight. The restart header itself belongs to the
-first packet after the reset.
+packet has not ended with its ``tlast``, and any packet without its ``tlast``,
+because a core reset drops the blocks in flight. The restart header itself
+belongs to the first packet after the reset.
 
 Rate loop
 ~~~~~~~~~
@@ -271,11 +271,13 @@ then ``LOG(x) = 16 h + T[r]`` with
 (``round(16 log2(1 + r/16))``), and ``LOG(0) = 0``.
 
 When a slice finishes sizing block ``m``, coded with gain ``G(m)``, it reports
-``m``, ``G(m)``, ``L``, the peak ``p`` and the zero flag. The loop takes the
-result unless it is a zero block, or it has already taken a result and ``m``
-is not later than that result's block (later means 1 to 32767 ahead, modulo
-2^16). When two or more results arrive in one cycle it considers only the
-latest block's. Taking a result sets
+``m``, ``G(m)``, ``L``, the peak ``p`` and the zero flag. When two or more
+results arrive in one cycle, the loop considers only the latest block's. A
+result is in order if it is the first since reset, or if ``m`` is later than
+the block of the last result in order (1 to 32767 ahead, modulo 2^16). A
+result in order becomes the order reference, zero blocks included, and the
+loop takes it only if it is not a zero block. A result out of order is
+dropped. Taking a result sets
 
 - the block size ``S = 256 (1 + ceil(L / 256))``, counting the header beat
   and the padding;
@@ -289,16 +291,19 @@ A block dealt before the loop has taken any result since reset starts from
 last peak scales to at most ``2^22`` and leaves a bit of headroom. In both
 cases an integer block is then limited to ``G <= 0``, because above unit gain
 an integer only gains zero low bits, and last the gain is clamped to ``Gmin``
-to ``Gmax``. When several results arrive in one cycle, only the latest block's
-is considered, and if that one is a zero block nothing is taken. New settings
-keep the loop state and apply from the next block dealt. A block takes
-the loop state formed from the last result that reached the top at least
-three cycles before the block's first group is read. A target of 2.2:1 is
+to ``Gmax``. New settings apply from the next block dealt. The loop keeps
+``Z`` as it was formed, clamped to the limits in force when it was taken, and
+clamps only the gain that it offers, so limits that are lowered and widened
+again before the next result give the old state back. A block takes the loop
+state formed from the last result that reached the top at least three cycles
+before the block's first group is read. A target of 2.2:1 is
 ``B = 8192 / 2.2 = 3724``.
 
-Zero blocks hold the loop because their size does not depend on the gain:
-after 100 zero blocks the gain is where it was, and the next non-zero block is
-coded as the one before them was.
+Zero blocks hold the loop because their size does not depend on the gain.
+The next non-zero block is coded with the state from before them. Because
+each of them still moves the order reference, the loop follows the data again
+from the first non-zero result after them, however long the run of zero
+blocks.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -329,8 +334,9 @@ block number only at the first load after a core reset.
 
 Status crosses the other way through a snapshot register, also without reset,
 that the core refreshes whenever its request and the synchronized acknowledge
-are both low. The ring copies it on a rising synchronized request. The status
-is therefore at most about 10 ring cycles old when it is captured.
+are both low. The ring copies it on a rising synchronized request. How old a
+captured status can be is given in the register map, When the status is
+sampled.
 
 Resets
 ~~~~~~
@@ -344,15 +350,16 @@ and shifts on the fourth. The core's reset is held for three more cycles in
 the spine (``RESET_HOLD``), so the slices leave reset on the fourth edge of
 ``core_clk`` and the spine on the sixth. Nothing of this shows at the ports,
 because ``s_axis_tready`` stays low until the core has its settings. A core
-reset must be held low for at least one ``ring_clk`` period (8 ns). A pulse of
-about 2 ns or less, while the ring has a request up, can reset the core
-without the ring seeing it, and the core then waits for settings that the
-ring never sends until a longer core reset or a ring reset. Core flops use
-a synchronous reset from the synchronizer, pipelined into each slice, so that
-every core flop except the synchronizers can be a scan flop. No port accepts a
-transfer while the logic behind it is in reset: ``s_axis_tready`` and
-``m_axis_tvalid`` are forced low by the asynchronous reset itself, and the
-ring ignores ``ring_shift``, ``ring_update`` and ``ring_capture``.
+reset pulse of about 2 ns or less, while the ring has a request up for a core
+that needed settings, can reset the core without the ring seeing it, and the
+core then waits for settings that the ring never sends until a longer core
+reset or a ring reset. The interface document, Top ports, gives the rule for
+``ring_clk`` that avoids this. Core flops use a synchronous reset from the
+synchronizer, pipelined into each slice, so that every core flop except the
+synchronizers can be a scan flop. No port accepts a transfer while the logic
+behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are forced low
+by the asynchronous reset itself, and the ring ignores ``ring_shift``,
+``ring_update`` and ``ring_capture``.
 
 A core reset alone clears all core state and drops the blocks in flight,
 including headers and packets not yet sent. The settings stay in the ring.
@@ -360,12 +367,13 @@ When the reset ends, the core asks for them and keeps ``s_axis_tready`` low
 until it has them, the block number restarts at the ring's first block
 number, and the first header carries the restart bit.
 
-A ring reset alone sets the ring's registers, its shift register and its
-status copy to their defaults and drops a pending request. A load that the
-core has already seen requested may still complete, because the transfer
-register has no reset and holds its value. Otherwise the core keeps its
-settings until the next update, or until a core reset, after which it loads
-the ring's settings, which are the defaults after a ring reset.
+A ring reset alone sets the ring's settings register to its defaults, clears
+its shift register and its status copy to 0, and drops a pending update and a
+raised request. A load that the core has already seen requested may still
+complete, because the transfer register has no reset and holds its value.
+Otherwise the core keeps its settings until the next update, or until a core
+reset, after which it loads the ring's settings, which are the defaults after
+a ring reset.
 
 Throughput and latency
 ----------------------
@@ -380,8 +388,12 @@ The testbench prints ``FIGURE samples_per_cycle``, the input samples accepted
 divided by the cycles from the first to the last accepted beat of the
 full-load run with ``m_axis_tready`` high, and ``FIGURE
 header_latency_cycles``, the worst cycles from a block's first input handshake
-to its header handshake over every block whose slice is free when it arrives,
-with ``m_axis_tready`` high. The budget for that latency is:
+to its header handshake with ``m_axis_tready`` high. The 90-cycle target
+holds for a block whose slice is free, which means that the header of the
+block four before it and the packet of the block eight before it have left
+before its first beat. The bench takes the figure over every block of the
+runs that check latency, whether its slice was free or not. The budget for
+that latency is:
 
 ==========================================================  ======  =====
 step                                                        cycles  total
