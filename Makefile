@@ -201,13 +201,16 @@ $(TOP_RESULTS)/6_final.odb:
 # Slice abstract: one corner a session, since with both loaded the fast view
 # gets the slow clock-to-output. The routed slice's views come from a copy of
 # its SDC without the clock port's driving cell, which would otherwise add
-# its delay to every arc that the top reads.
+# its delay to every arc that the top reads. Each view's input pins get the
+# kit's 320 ps transition limit, which the top's repair and sign-off then
+# hold on the wires into the slices.
 SLICE_VIEWS := $(SLICE_RESULTS)/nce_slice.lef $(SLICE_RESULTS)/nce_slice_slow.lib \
   $(SLICE_RESULTS)/nce_slice_typ.lib $(SLICE_RESULTS)/nce_slice_fast.lib
 VIEW_STEM := $(if $(filter 6_final,$(SLICE_ABSTRACT_SOURCE)),6_views,$(SLICE_ABSTRACT_SOURCE))
 clock_drive := ^set_driving_cell .*\[get_ports {core_clk}\]$$
+SLICE_INPUT_SLEW_PS := 320
 
-$(SLICE_VIEWS) &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb flow/view_limits.py
 ifeq ($(VIEW_STEM),6_views)
 	test $$(grep -c '$(clock_drive)' $(SLICE_RESULTS)/6_final.sdc) -eq 1
 	grep -v '$(clock_drive)' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc
@@ -217,6 +220,8 @@ endif
 	$(call orfs,nce_slice) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(VIEW_STEM)
 	$(call orfs,nce_slice) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=$(VIEW_STEM)
 	$(call orfs,nce_slice) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(VIEW_STEM)
+	$(PYTHON) flow/view_limits.py $(SLICE_INPUT_SLEW_PS) $(SLICE_RESULTS)/nce_slice_slow.lib \
+	  $(SLICE_RESULTS)/nce_slice_typ.lib $(SLICE_RESULTS)/nce_slice_fast.lib
 
 slice-abstract: $(SLICE_VIEWS)
 

@@ -59,6 +59,7 @@ VAR_STAGE = {
 # Files read outside the configuration
 FILE_STAGE = {
     "flow/floorplan.py": {"nce_slice": "floorplan", "nce_top": "floorplan"},
+    "flow/view_limits.py": {"nce_slice": "views"},
 }
 
 

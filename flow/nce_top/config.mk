@@ -120,8 +120,9 @@ export NCE_BALANCE_STEP_PS = 20
 export NCE_BALANCE_EXTRA_PINS = */u_macro/wclk
 export NCE_BALANCE_BLOCK_PINS = u_slice*/core_clk
 # Mean insertion of the routed slice from its clock pin, midway between the
-# early and late arrivals at SS (run r13)
-export NCE_BALANCE_BLOCK_INSERTION_PS ?= 236
+# early and late arrivals at SS: the released slice's sinks lie 270 to 312 ps
+# after a 30 ps edge at the pin (run r36)
+export NCE_BALANCE_BLOCK_INSERTION_PS ?= 291
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export NCE_LEAF_BUFFERS_TO_SINKS = 1
@@ -172,6 +173,9 @@ export NCE_ECO_PORT_HOLD_MARGIN_PS = 12
 # long spine nets on M3 at 2.7 times their length (r26), so every pin within
 # 20 ps of the library's 320 ps limit gets a buffer halfway to its driver
 export NCE_SLEW_LIMIT_PS = 320
+# Blocks whose views carry the same input limit, so that their pins are
+# repaired like a cell's; the register files keep their own
+export NCE_SLEW_BLOCKS = nce_slice
 export NCE_ECO_SLEW_MARGIN_PS = 20
 export NCE_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 # Register clock pins over 62 ps at SS (the sign-off limit is 60 ps at TT,

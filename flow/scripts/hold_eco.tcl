@@ -30,7 +30,7 @@
 # delay buffers in front of early leaf drivers, and a buffer halfway along
 # long clock wires above late sinks.
 
-foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_CLOCK_SLEW_PS NCE_ECO_CLOCK_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
+foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_SLEW_BLOCKS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_CLOCK_SLEW_PS NCE_ECO_CLOCK_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "hold_eco: $var is not set"
@@ -139,9 +139,12 @@ dict for {name slew} $eco_slew_pins {
     error "hold_eco: slew pin $name not found"
   }
   set db_pin [sta::sta_to_db_pin $pin]
-  # The lowered limit is the design's: a slice's or register file's pin keeps
-  # its own Liberty limit, which the lowered one would hide
-  if {[[[$db_pin getInst] getMaster] isBlock]} {
+  # The lowered limit is the design's: a register file's pin keeps its own
+  # Liberty limit, which the lowered one would hide. The slice's views carry
+  # the kit's limit on their inputs (NCE_SLEW_BLOCKS), so its pins are
+  # buffered like a cell's.
+  set eco_master [[$db_pin getInst] getMaster]
+  if {[$eco_master isBlock] && [lsearch -exact $::env(NCE_SLEW_BLOCKS) [$eco_master getName]] < 0} {
     puts "Slew ECO: block pin $name at $slew ps is left to its own limit"
     incr eco_slew_left
     continue

@@ -6,8 +6,8 @@
 # swap keeps every wire), has the standard cell that drives its net swapped
 # to its LVT twin,
 # which keeps the footprint and the pins, so nothing moves and no wire
-# changes. Ports, pins of slices and register files (their own Liberty
-# limits), clock nets, nets driven by a port or a macro, and drivers that
+# changes. Ports, pins of register files (their own Liberty limits), clock
+# nets, nets driven by a port or a macro, and drivers that
 # are LVT already are listed and left.
 #
 # Run r31: the output buffer of scan_out[23] (BUFx2_ASAP7_75t_R, placed
@@ -16,7 +16,7 @@
 # had nothing to buffer on a net whose only load is a port. Its LVT twin
 # reads 294 ps on the same parasitics.
 
-foreach var {NCE_SLEW_LIMIT_PS NCE_FINAL_SLEW_MARGIN_PS RESULTS_DIR REPORTS_DIR} {
+foreach var {NCE_SLEW_LIMIT_PS NCE_SLEW_BLOCKS NCE_FINAL_SLEW_MARGIN_PS RESULTS_DIR REPORTS_DIR} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "slew_swap: $var is not set"
   }
@@ -64,9 +64,10 @@ dict for {name slew} $slew_pins {
     }
     error "slew_swap: pin $name not found"
   }
-  # A slice's or register file's pin keeps its own Liberty limit, which the
-  # lowered one would hide
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  # A register file's pin keeps its own Liberty limit, which the lowered one
+  # would hide; a slice's pin has the kit's limit in its view
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[$master isBlock] && [lsearch -exact $::env(NCE_SLEW_BLOCKS) [$master getName]] < 0} {
     puts "Slew swap: block pin $name at $slew ps is left to its own limit"
     incr left
     continue
