@@ -561,8 +561,10 @@ branch buffer for each slice row on the spine's centre line so that all four
 pins see the same wire. The trunk starts with its port buffer by the pin
 (Floorplan, Port cells). The top's flops and register files are leaves of
 the same trunk, behind a short delay chain. Their groups are balanced to the
-arrival at the slice pins plus the slice's mean insertion from its pin
-(236 ps, run r13), so they sit among the slices' sinks.
+arrival at the slice pins plus the slice's mean insertion from its pin,
+291 ps, which is midway between the released slice's late sink arrivals at
+SS (270 to 312 ps after a 30 ps edge at its pin, run r36), so they sit in
+the middle of the slices' sinks.
 
 The 600 ps insertion limit and the 100 ps skew limit hold at SS flat over
 both levels, so each is split between the trunk and the slice. The first
@@ -830,6 +832,11 @@ The slice's inputs are constrained as arriving 300 ps after the mean clock at
 its registers and its outputs as needed 300 ps before the next edge, which
 leaves each side over 500 ps for its own part of the path.
 
+The slice's timing views give every input pin the kit's 320 ps transition
+limit, which its own sign-off assumes by driving each input with a
+BUFx4. The top's repair, its route ECO and its sign-off therefore hold the
+wires into the slices to that limit, as they do for a cell's input.
+
 Power and IR drop
 -----------------
 
@@ -877,7 +884,15 @@ reference model's results. It has twelve runs (workload, burst, idle,
 quarter, formats, backpressure, framing, core_reset, ring_reset,
 ring_config, wrap and zeros). Sign-off runs it on the RTL and on the final
 netlists, and measures its line and branch coverage and the mutants that it
-catches. Every status capture is checked against a model of the
+catches. The idle run ends with a sweep of core resets, each followed by one
+whole, cut or padded block that closes on core edge 67 to 71 after the
+release, and the status capture over the first snapshot after the reset
+must read ``idle`` 0 while that block is inside. A thirteenth run,
+zero_run, codes eight small FP32 blocks, 32767 zero blocks and two large
+ones, and checks that the last block takes the gain of the one before it
+from the reference model. It takes over half a million cycles, so it runs
+on the RTL in CI (``tests/zero_run/run.sh``) and not in sign-off's bench,
+which also limits the bench to twelve runs. Every status capture is checked against a model of the
 framing-error count. The framing and core_reset runs give the count several
 faults, saturation (300 faults read 255), a clearing load in the cycle of a
 fault (which reads 1, and the bench checks at the ports that the load was

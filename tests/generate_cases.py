@@ -43,6 +43,8 @@ blocks.hex    one expected block: bits 8:0 peak, 9 zero block, 11:10
               format, 12 framing error, 31:16 index of its first beat
 table.hex     one block at one gain: version v in bits 80v+79:80v as
               L (13 bits) above the 64-bit packet hash
+gains.hex     one block's gain from the reference model, 13 bits signed,
+              written only for runs whose timing fixes every gain
 ============  ===============================================================
 
 The config words are: 0 to 7 the first settings (enable, version mask, loop
@@ -52,6 +54,10 @@ shift, target bits, initial gain, minimum gain, maximum gain, first block),
 which the run's events happen, and 16 to 23, 24 to 31, 32 to 39 and 40 to 47
 the second to fifth settings sets.
 Table line b * count + i holds block b at gain lowest + i.
+
+In zero_run, word 13 is a block that the testbench offers word 14 times
+before its own beats. These copies are not in the files, so that block and
+every later one are numbered word 14 higher than their lines.
 """
 
 
@@ -81,6 +87,11 @@ def smooth(rng, amplitude, cycles):
     phase = rng.uniform(0, 2 * np.pi)
     wave = amplitude * np.sin(2 * np.pi * cycles * index / SAMPLES + phase)
     return fp32(wave + rng.normal(0.0, amplitude / 4096, SAMPLES))
+
+
+def sine(rng, amplitude):
+    index = np.arange(SAMPLES)
+    return fp32(amplitude * (np.sin(0.07 * index) + rng.normal(0.0, 0.3, SAMPLES)))
 
 
 def signed_of_width(rng, bits):
@@ -284,26 +295,27 @@ class Table:
 TABLE = Table()
 
 
-def write_run(name, stream, sets, gmin, gmax, events=(0, 0, 0), reset_beat=0):
+def write_run(name, stream, sets, gmin, gmax, events=(0, 0, 0), reset_beat=0, restarts=(),
+              gains=None):
     """Frame the beats, model every block over the gain window and write the
     run's folder. With a core reset, the beats before it and from it are
-    framed apart, because the reset drops the open block."""
+    framed apart, because the reset drops the open block. Restarts are
+    further beats that follow a core reset, with no block open before it."""
     folder = CASES / name
     folder.mkdir(parents=True)
     beats = stream.beats
 
-    # framing, split at a core reset
-    if reset_beat:
-        before = nce.frame(beats[:reset_beat])
-        after = nce.frame(beats[reset_beat:])
-        starts = block_starts(beats[:reset_beat])[:len(before)]
-        starts += [reset_beat + s for s in block_starts(beats[reset_beat:])][:len(after)]
-        blocks = before + after
-        first_after = len(before)
-    else:
-        blocks = nce.frame(beats)
-        starts = block_starts(beats)[:len(blocks)]
-        first_after = 0
+    # framing, split at every core reset
+    cuts = sorted({0, len(beats)} | {reset_beat} | set(restarts))
+    blocks = []
+    starts = []
+    first_after = 0
+    for begin, end in zip(cuts, cuts[1:]):
+        if begin == reset_beat and reset_beat:
+            first_after = len(blocks)
+        framed = nce.frame(beats[begin:end])
+        blocks += framed
+        starts += [begin + s for s in block_starts(beats[begin:end])][:len(framed)]
     if len(starts) != len(blocks):
         raise AssertionError(f"{name}: block starts do not match the model's framing")
 
@@ -332,6 +344,14 @@ def write_run(name, stream, sets, gmin, gmax, events=(0, 0, 0), reset_beat=0):
             out_blocks.write(f"{word:08x}\n")
             for gain in range(gmin, gmax + 1):
                 out_table.write(f"{TABLE.entry(lanes, fmt, gain, vmasks):080x}\n")
+
+    # expected gains, where the run's timing fixes them
+    if gains is not None:
+        if len(gains) != len(blocks):
+            raise AssertionError(f"{name}: {len(gains)} gains for {len(blocks)} blocks")
+        with open(folder / "gains.hex", "w") as out:
+            for gain in gains:
+                out.write(f"{gain & 0x1FFF:04x}\n")
     return blocks
 
 
@@ -362,6 +382,9 @@ def run_burst():
     write_run("burst", stream, [a], -151, -151)
 
 
+CLOSING_STEPS = 5
+
+
 def run_idle():
     stream = Stream(13)
     rng = stream.rng
@@ -377,10 +400,26 @@ def run_idle():
         for i in rng.choice(SAMPLES, SAMPLES // 4, replace=False):
             lanes[i] = specials[int(rng.integers(0, len(specials)))]
         stream.block(lanes, FP32)
+
+    # One int32 block after each of a row of core resets, closed by beat 15
+    # with tlast, by beat 15 without it, and by its last padded row after a
+    # tlast on beat 11. The testbench moves the closing edge across the
+    # core's first status snapshot, one block a step.
+    sweep_from = len(block_starts(stream.beats))
+    restarts = []
+    for count, tlast_at in ((BEATS, BEATS - 1), (BEATS, None), (12, 11)):
+        for _ in range(CLOSING_STEPS):
+            restarts.append(len(stream.beats))
+            stream.rows(ints(rng.integers(-2**31, 2**31, SAMPLES)), INT32, count=count,
+                        tlast_at=tlast_at)
+
     a = settings(ginit=2045, gmin=2045, gmax=2045, first=7)
     b = list(a)
     b[0] = 0
-    write_run("idle", stream, [a, b], 2045, 2045, events=(0, 6000, 0))
+    blocks = write_run("idle", stream, [a, b], 2045, 2045, events=(0, 6000, sweep_from),
+                       restarts=restarts)
+    if len(blocks) != sweep_from + 3 * CLOSING_STEPS:
+        raise AssertionError("idle: the sweep blocks do not frame one block each")
 
 
 def run_quarter():
@@ -677,8 +716,59 @@ def run_zeros():
     write_run("zeros", stream, [a], 152, 215, events=(0, 16, 100))
 
 
+def run_zero_run():
+    stream = Stream(23)
+    rng = stream.rng
+    for _ in range(8):
+        stream.block(sine(rng, 1e-3), FP32)
+
+    # The testbench offers the zero block 32766 times before its own beats,
+    # so blocks 8 to 32774 are a run of 32767 zero blocks.
+    copies_before = len(block_starts(stream.beats))
+    copies = 32766
+    stream.block(ints(np.zeros(SAMPLES, dtype=np.int64)), INT32)
+    stream.block(sine(rng, 1e6), FP32)
+    stream.block(sine(rng, 1e6), FP32)
+
+    # Every block is offered after the packet before it has left, so each
+    # one takes the loop state of all results before it.
+    a = settings(shift=0)
+    loop = nce.RateLoop(nce.Settings(loop_shift=0))
+    blocks = nce.frame(stream.beats)
+    order = list(range(copies_before)) + [copies_before] * copies
+    order += list(range(copies_before, len(blocks)))
+    coded = {}
+    gains = [None] * len(blocks)
+    for number, b in enumerate(order):
+        lanes, fmt, _ = blocks[b]
+        gain = loop.gain_for(fmt)
+        if (b, gain) not in coded:
+            q = nce.scale_block(lanes, fmt, gain)
+            version, lengths = nce.choose(q, 0xF)
+            coded[b, gain] = lengths[version], sum(abs(x) == nce.FULL_SCALE for x in q)
+        length = coded[b, gain][0]
+        if gains[b] is not None and gains[b] != gain:
+            raise AssertionError("zero_run: the zero blocks do not share one gain")
+        gains[b] = gain
+        loop.take(number, gain, length, *nce.block_peak(lanes, fmt))
+
+    # The block after the zero run saturates at the state from before it,
+    # and the last block takes that block's result, whose peak limit then
+    # sets its gain.
+    after = copies_before + 1
+    last = after + 1
+    peak = nce.block_peak(blocks[after][0], FP32)[0]
+    if not coded[after, gains[after]][1] or coded[last, gains[last]][1]:
+        raise AssertionError("zero_run: the block after the zero run must saturate and the last must not")
+    if gains[last] != 16 * (22 - peak) or gains[last] == gains[after]:
+        raise AssertionError(f"zero_run: gain {gains[last]} of the last block does not follow the one before")
+    write_run("zero_run", stream, [a], min(gains), max(gains), events=(copies_before, copies, 0),
+              gains=gains)
+
+
 RUNS = [run_workload, run_burst, run_idle, run_quarter, run_formats, run_backpressure,
-        run_framing, run_core_reset, run_ring_reset, run_ring_config, run_wrap, run_zeros]
+        run_framing, run_core_reset, run_ring_reset, run_ring_config, run_wrap, run_zeros,
+        run_zero_run]
 
 
 def main():
