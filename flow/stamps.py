@@ -49,6 +49,7 @@ VAR_STAGE = {
     "PRE_GLOBAL_PLACE_TCL": "place", "PRE_RESIZE_TCL": "place",
     "PRE_CTS_TCL": "cts", "CTS_ARGS": "cts", "SKIP_CTS_REPAIR_TIMING": "cts", "POST_CTS_TCL": "cts",
     "HOLD_SLACK_MARGIN": "cts", "SETUP_SLACK_MARGIN": "floorplan",
+    "NCE_SLICE_INSERTION_PS": "cts", "NCE_BALANCE_ESTIMATE_GAP_PS": "cts",
     "PRE_GLOBAL_ROUTE_TCL": "grt", "POST_GLOBAL_ROUTE_TCL": "grt",
     "OR_SEED": "route",
     "POST_DENSITY_FILL_TCL": "eco",

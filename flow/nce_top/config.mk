@@ -122,7 +122,15 @@ export NCE_BALANCE_BLOCK_PINS = u_slice*/core_clk
 # Mean insertion of the routed slice from its clock pin, midway between the
 # early and late arrivals at SS: the released slice's sinks lie 270 to 312 ps
 # after a 30 ps edge at the pin (run r36)
-export NCE_BALANCE_BLOCK_INSERTION_PS ?= 291
+export NCE_SLICE_INSERTION_PS = 291
+# The balancing step's placement estimate reads the top's sinks early: with
+# a target of the pins plus 291 ps (504.6 ps over pins at 213.7 ps), global
+# route read the top's sinks at 556.5 ps on average over pins at 224.7 ps,
+# 41 ps later than aimed and so 41 ps past the middle of the slices' sinks
+# (run r36, first top)
+export NCE_BALANCE_ESTIMATE_GAP_PS = 41
+# The balancing step aims at the slice pins plus this, in its own estimate
+export NCE_BALANCE_BLOCK_INSERTION_PS = $(shell expr $(NCE_SLICE_INSERTION_PS) - $(NCE_BALANCE_ESTIMATE_GAP_PS))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export NCE_LEAF_BUFFERS_TO_SINKS = 1
