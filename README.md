@@ -97,8 +97,9 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's unit tests, checks that the committed test cases are
-what their generator writes, runs the unit benches and the four-state reset
-simulation, runs `signoff run --only lock,design,bench,coverage,mutants` on
+what their generator writes, runs the unit benches, the four-state reset
+simulation and the bench's zero_run on the RTL (`tests/zero_run/run.sh`,
+32767 zero blocks, too long for sign-off's bench), runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels (the top's with its idle-clock bench), takes the slice through
 global placement and holds it to its floorplan and scan targets
 (`checks/floorplan.py`), and runs `signoff run --early` on the placed slice
