@@ -129,8 +129,11 @@ export NCE_SLICE_INSERTION_PS = 291
 # 41 ps later than aimed and so 41 ps past the middle of the slices' sinks
 # (run r36, first top)
 export NCE_BALANCE_ESTIMATE_GAP_PS = 41
-# The balancing step aims at the slice pins plus this, in its own estimate
-export NCE_BALANCE_BLOCK_INSERTION_PS = $(shell expr $(NCE_SLICE_INSERTION_PS) - $(NCE_BALANCE_ESTIMATE_GAP_PS))
+# The balancing step aims at the slice pins plus this, in its own estimate.
+# It is expanded once: as a recursive variable, exported with a $(shell)
+# in it, it made the flow's make crash (SIGSEGV) on the top's synthesis
+# when called from this project's make
+export NCE_BALANCE_BLOCK_INSERTION_PS := $(shell expr $(NCE_SLICE_INSERTION_PS) - $(NCE_BALANCE_ESTIMATE_GAP_PS))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/clock_balance.tcl
 export NCE_LEAF_BUFFERS_TO_SINKS = 1
