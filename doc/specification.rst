@@ -561,10 +561,12 @@ branch buffer for each slice row on the spine's centre line so that all four
 pins see the same wire. The trunk starts with its port buffer by the pin
 (Floorplan, Port cells). The top's flops and register files are leaves of
 the same trunk, behind a short delay chain. Their groups are balanced to the
-arrival at the slice pins plus the slice's mean insertion from its pin,
-291 ps, which is midway between the released slice's late sink arrivals at
-SS (270 to 312 ps after a 30 ps edge at its pin, run r36), so they sit in
-the middle of the slices' sinks.
+arrival at the slice pins plus the slice's mean insertion from its pin, so
+they sit in the middle of the slices' sinks. That insertion is 291 ps,
+midway between the released slice's late sink arrivals at SS (270 to
+312 ps after a 30 ps edge at its pin, run r36). The balancing step works on
+placement estimates, which read the top's sinks 41 ps early against the
+slice pins (run r36), so it aims at the pins plus 250 ps.
 
 The 600 ps insertion limit and the 100 ps skew limit hold at SS flat over
 both levels, so each is split between the trunk and the slice. The first
@@ -572,14 +574,15 @@ estimate gave the trunk 300 ps and the slice 250 ps. The split below is
 taken from the built trunk instead. The balancing step of run r16 put the
 slice pins at 214.5 ps on average (its 450.5 ps target less the 236 ps).
 In the flat analysis of run r17 the pins arrive at 202 to 234 ps, which is
-each slice's flat sink arrivals less its own. Inside the slice, the sinks
-are 243 to 279 ps from the pin (late arrivals, run r13).
+each slice's flat sink arrivals less its own. Inside the released slice,
+the sinks are 266 to 308 ps from the pin (late arrivals with no driver on
+the port, run r36).
 
 ===========================================  =========  ======  ==================================
 share                                        insertion  skew    measured
 ===========================================  =========  ======  ==================================
 trunk, port to the slice pins                250 ps     35 ps   202 to 234 ps, 32 ps apart (r17)
-slice, clock pin to its sinks                300 ps     40 ps   243 to 279 ps, 36 ps apart (r13)
+slice, clock pin to its sinks                300 ps     40 ps   266 to 308 ps, 42 ps apart (r36)
 top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 ps above (r17)
 margin                                       50 ps      10 ps
 total, release 1.0                           600 ps     100 ps  440 to 537 ps, 97 ps (r31)
@@ -588,8 +591,10 @@ total, release 1.2                           600 ps     100 ps  458 to 545 ps, 8
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
 the flow's estimate to extracted parasitics, which moved the pins from
-214.5 ps on average to 202 to 234 ps. The slice's share covers its latest
-sink (279 ps) with 21 ps to spare. The slices' sinks span 445 to 513 ps in
+214.5 ps on average to 202 to 234 ps. The released slice's latest sink
+(308 ps) is 8 ps over the slice's insertion share, and its spread (42 ps) is
+2 ps over its skew share. The margin covers both, and the limits judge
+only the flat totals. The slices' sinks span 445 to 513 ps in
 the flat analysis, and the top's own sinks are balanced into that window,
 so they need no insertion share. They may widen it by 15 ps, and they widen
 it by 11 ps (444 to 523 ps, r17). On the rebuilt levels of r24 the slices'
