@@ -242,12 +242,18 @@ proc skew_eco_plan {} {
     set fixes {}
     set ok 1
     foreach reg $below {
+      # Path ends die at the next timing update, which the setup slack read
+      # below starts, so they are read out first (a dead one aborted the
+      # tool in run r36)
+      set ends {}
       foreach path [find_timing_paths -from $reg -path_delay min -slack_max [expr {$gain + $skew_hold_margin}] \
         -group_path_count 100 -endpoint_path_count 1] {
-        set end [get_property $path endpoint]
+        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+      }
+      foreach item $ends {
+        lassign $item end slack
         if {[$end is_top_level_port]} { set ok 0; continue }
         if {[dict exists $inside [get_full_name [$end instance]]]} continue
-        set slack [get_property $path slack]
         set need [expr {int(ceil(($gain + $skew_hold_margin - $slack) / double($step)))}]
         set room [expr {int(floor([get_property $end slack_max] / (3.0 * $step)))}]
         if {$room < $need} { set ok 0 }
@@ -261,11 +267,15 @@ proc skew_eco_plan {} {
         if {![llength [get_property $pin clocks]]} { lappend data $pin }
       }
       if {![llength $data]} continue
+      set starts {}
       foreach path [find_timing_paths -to $data -path_delay max -slack_max [expr {$gain + $setup_margin}] \
         -group_path_count 100 -endpoint_path_count 1] {
-        set start [get_property $path startpoint]
+        lappend starts [list [get_property $path startpoint] [get_property $path slack]]
+      }
+      foreach item $starts {
+        lassign $item start slack
         if {[$start is_top_level_port] == 0 && [dict exists $inside [get_full_name [$start instance]]]} continue
-        set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
+        set worst_setup [expr {min($worst_setup, $slack)}]
       }
     }
     if {$worst_setup - $gain < $setup_margin} { set ok 0 }
