@@ -60,7 +60,9 @@ def main():
             if line.strip():
                 clock, *values = line.split()
                 measured[clock] = [float(value) for value in values]
-    clock_pins = re.findall(r'pin\("([^"]+)"\) \{\s*direction : input;\s*clock : true;', text)
+    # The slice's view has an input transition limit between the two
+    clock_pins = re.findall(r'pin\("([^"]+)"\) \{\s*direction : input;\s*(?:max_transition : [0-9.]+;\s*)?'
+                            r'clock : true;', text)
     if not clock_pins:
         sys.exit(f"{flow_lib}: no clock pin")
     insertion_notes = []
