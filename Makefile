@@ -24,7 +24,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final release-1.0 release-1.1 port-transitions port-cells cell-count \
+  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final release-1.0 release-1.1 release-1.2 port-transitions port-cells cell-count \
   signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
@@ -102,7 +102,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CONSTRAINTS ?= $(CURDIR)/constraints
 
 handoff: HANDOFF ?= $(BUILD)/handoff
-handoff: HANDOFF_RELEASE = 1.2
+handoff: HANDOFF_RELEASE = 1.3 candidate
 
 handoff_level = HANDOFF_RUN=$(HANDOFF_SIGNOFF)/$(4) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
   HANDOFF_INPUTS="results/asap7/nce_slice/base/=$(SLICE_RESULTS) \
@@ -269,8 +269,9 @@ cell-count:
 # build/: its make signoff, then its make handoff
 RELEASE_COMMIT_1.0 := 82f4aaa
 RELEASE_COMMIT_1.1 := 86de4b9
+RELEASE_COMMIT_1.2 := 9610586
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-1.2: release-%:
 	rm -rf $(BUILD)/release-$*
 	git clone -q --no-checkout $(CURDIR) $(BUILD)/release-$*
 	git -C $(BUILD)/release-$* checkout -q $(RELEASE_COMMIT_$*)
