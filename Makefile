@@ -114,7 +114,7 @@ handoff:
 	rm -rf $(HANDOFF).partial
 	$(call handoff_level,nce_slice,$(SLICE_RESULTS),M6,nce_slice)
 	$(call handoff_level,nce_top,$(TOP_RESULTS),M8 M9,nce_top)
-	$(PYTHON) flow/handoff/notes.py $(HANDOFF).partial $(HANDOFF_RELEASE) \
+	$(PYTHON) flow/handoff/notes.py $(HANDOFF).partial "$(HANDOFF_RELEASE)" \
 	  $(HANDOFF_SIGNOFF)/nce_slice $(HANDOFF_SIGNOFF)/nce_top
 	$(PYTHON) flow/handoff/ir_report.py $(HANDOFF).partial signoff/nce_slice.toml $(HANDOFF_SIGNOFF)/nce_slice \
 	  signoff/nce_top.toml $(HANDOFF_SIGNOFF)/nce_top
