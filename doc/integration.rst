@@ -27,6 +27,14 @@ views, and with the output transition check. Where release 1.2's figures
 are not given, this document gives release 1.0's, with the run that made
 them.
 
+Main has changed since release 1.2 in the rate loop's order rule and in
+the cycle in which ``idle`` rises after a block closes (the specification,
+Rate loop, and the register map, Status), and its slice views hold the
+wires into the slices to 320 ps (Slice input transitions). Its top, built
+in run r36, is not signed off, because it misses port skew by 4.5 ps at SS
+and TT and flat ``core_clk`` skew by 32 ps (Open items). Views that
+``make handoff`` writes from main are labelled a release 1.3 candidate.
+
 Release 1.1 added the count as a functional ECO on release 1.0's routed top,
 with release 1.0's slice. Its top signed off (``nce_top-eco1``, SIGNOFF
 PASS, 31 checks, setup +2.51 ps at SS and hold +0.65 ps at FF, run r33),
@@ -316,6 +324,17 @@ from their pins, and its Liberty view shows a buffer's own transition with
 the wire to the port only as pin capacitance, so the view read 79.7 ps at
 worst where the final report of run r31 read 402 ps on ``scan_out[23]``.
 
+Slice input transitions
+-----------------------
+
+The slice is signed off with a ``BUFx4_ASAP7_75t_R`` driving every input,
+and its timing views give every input pin the kit's 320 ps transition
+limit, so the top's repair and sign-off hold the wires into the slices to
+it. A chip that places the slice itself must do the same. On main's top the
+worst slice input pin reads 264.8 ps at SS (``u_slice3/scan_in[5]``, run
+r36). Release 1.2's views had no such limit, and its top left
+``u_slice3/scan_in[2]`` at 419.7 ps (run r35).
+
 Resets
 ------
 
@@ -501,6 +520,14 @@ Open items and what was not checked
        after later commits, and release 1.1's clean-checkout run (r33)
        began at one commit and took later ones by fast-forward.
      - r35, r34, r31, r33
+   * - main's top, not signed off
+     - port skew of ``core_clk`` at SS 49.97 ps and at TT 46.03 ps against
+       45.45 ps, on ``u_ingress/write_data[6]`` (one of 832 port
+       registers), and flat ``core_clk`` skew 132 ps against 100 ps (454 to
+       586 ps, late end ``u_egress/gen_pair[1].skid_q[153]``). Setup
+       +24.8 ps at SS and hold +9.6 ps at FF in sign-off, +19 ps and +5 ps
+       flat. Both misses are listed in ``signoff/pending`` with their causes
+     - r36
    * - top hold margins
      - release 1.2: +13.6 ps at FF in sign-off and +5 ps in flat timing;
        setup +6.0 ps at SS in both.

@@ -59,6 +59,12 @@ r35    nce_top     trial on r34, global route   +29.37 GR  -           -        
 r35    nce_slice   release run: signoff PASS    +19.29     0           +5.32      0         0    4,159
 r35    nce_top     release run: FAIL, old row   +6.00      0           +13.62     0         0    3,806
 r35    nce_top     9610586: signoff PASS        +6.00      0           +13.62     0         0    3,806
+r36    nce_top     first top, global route      -2.53 GR   -0.004      +23.59 GR  -         -    -
+r36    nce_top     second top, global route     +31.63 GR  0           +22.98 GR  0         -    -
+r36    nce_top     route ECO, tool abort        +29.09     -           +12.16     0         0    -
+r36    nce_slice   release run: signoff PASS    +19.29     0           +5.32      0         0    4,159
+r36    nce_top     release run: FAIL, clocks    +24.80     0           +9.61      0         0    3,857
+r36    nce_top     cb039ec: signoff OPEN        +24.80     0           +9.61      0         0    3,857
 =====  ==========  ===========================  =========  ==========  =========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -100,3 +106,4 @@ Records
    r33_eco_hold_and_release_run
    r34_release_1_2
    r35_release_1_2
+   r36_rtl_mends_top

@@ -12,30 +12,27 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.2 (commit 9610586, run r35) is the release: a
-respin of the top with the framing-error count in its RTL, every flop of
-the top on a scan chain but the synchronizers' asynchronous flops, and the
-port buffers fixed at their pins. `make signoff` of 57d7315 from a clean
-clone met every target and script (run r35); its top verdict failed only on
-the pending row of the first attempt's setup miss (run r34), which
-9610586 removes with no other change, and sign-off of the top at 9610586 on
-that build gives SIGNOFF PASS. A clean `make signoff` of 9610586 itself
-has not been run. Release 1.1 (commit 86de4b9, run r33) is the one
-before. The run records give each step and cause.
+**Status.** Release 1.2 (commit 9610586, run r35) is the release. Main
+holds two RTL mends since then (the rate loop's order reference after long
+runs of zero blocks, and `idle` in the cycle that closes a block), the
+slice views' 320 ps input transition limit, and a clock balance aimed at
+the released slice's insertion. Its top, built in run r36, is not signed
+off: the slice gives SIGNOFF PASS, and the top's sign-off is OPEN on port
+skew at SS and TT (one ingress register, 49.97 ps against 45.45 ps), while
+flat `core_clk` skew reads 132 ps against 100 ps. Both misses stand in
+`signoff/pending` with their causes. Releases 1.0 (82f4aaa, runs r31 and
+r32), 1.1 (86de4b9, run r33) and 1.2 are rebuilt from their own commits by
+`make release-1.0`, `make release-1.1` and `make release-1.2` (below).
 
-Releases 1.0 (commit 82f4aaa, runs r31 and r32) and 1.1 are rebuilt from
-their own commits by `make release-1.0` and `make release-1.1` (below).
-
-| figure | release 1.1 (r33) | release 1.2 (r35) |
+| figure | release 1.2 (r35) | main (r36) |
 |---|---|---|
-| top sign-off | SIGNOFF PASS (ECO top, 31 checks) | SIGNOFF PASS (29 checks) |
-| setup at SS, hold at FF (sign-off) | +2.51 ps, +0.65 ps | +6.00 ps, +13.62 ps |
-| flat setup and hold | +3 ps at SS, +0.7 ps at FF | +6 ps at SS, +5 ps at FF |
-| flat insertion and skew | 445 to 541 ps, 96 ps | 458 to 545 ps, 86 ps |
-| worst output transition at SS, 10 fF | 391.9 ps (`scan_out[38]`) | 89.8 ps (`m_axis_tdata[54]`) |
-| farthest port cell from its pin | 164.8 um | 6.22 um |
-| top flops on no scan chain | 24 (and 14 synchronizer flops) | 14 synchronizer flops |
-| top power at full load | 190.98 mW | 191.03 mW |
+| top sign-off | SIGNOFF PASS (29 checks) | SIGNOFF OPEN: port skew on the pending list |
+| setup at SS, hold at FF (sign-off) | +6.00 ps, +13.62 ps | +24.80 ps, +9.61 ps |
+| port skew, core_clk at SS | 21.2 ps | 49.97 ps (limit 45.45 ps) |
+| flat setup and hold | +6 ps at SS, +5 ps at FF | +19 ps at SS, +5 ps at FF |
+| flat insertion and skew | 458 to 545 ps, 86 ps | 454 to 586 ps, 132 ps (limit 100 ps) |
+| worst slice input pin transition at SS | 419.7 ps (`u_slice3/scan_in[2]`) | 264.8 ps (`u_slice3/scan_in[5]`) |
+| top power at full load | 191.03 mW | 191.23 mW |
 
 The table below gives each target with the figure measured and the run in
 `runs/` that gave it; rows naming r35 are release 1.2's, the others
@@ -130,18 +127,18 @@ Each check was seen to fail on a bad input; the run records say how.
 build folder whose inputs have not changed in content (`flow/stamps.py`).
 Build results go to `build/`.
 
-`make handoff` writes release 1.2's views into `build/handoff` (run r35
-wrote them, then again after the top's sign-off at 9610586): for each
-level GDS, the LEF abstract with its supply pins, Liberty at SS, TT and FF,
+`make handoff` writes the views of the build into `build/handoff`, on
+main labelled a release 1.3 candidate (run r36 wrote them at 5cfe52f,
+after the top's sign-off at cb039ec): for each level GDS, the LEF abstract with its supply pins, Liberty at SS, TT and FF,
 the final netlist and a netlist with supplies, SPEF at the sign-off
 corners, stand-alone SDC for the `func` and `shift` modes, notes, and the IR
 report with the drop maps. The integration notes are
 `doc/integration.rst`.
 
-`make release-1.0` and `make release-1.1` clone the repository into
-`build/release-1.0` or `build/release-1.1`, check out that release's
-commit, and run its own `make signoff` and `make handoff` there (about five
-and a half hours each). They were not run for release 1.2. In such a
+`make release-1.0`, `make release-1.1` and `make release-1.2` clone the
+repository into `build/release-VERSION`, check out that release's commit,
+and run its own `make signoff` and `make handoff` there (about five and a
+half hours each). None of them has been run. In such a
 clone signoff finds no locked copy of the specification's limits beside the
 checkout, so its lock item reads N/A and compares nothing (tried with
 `signoff run --only lock` in clones of both commits).
