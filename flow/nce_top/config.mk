@@ -199,26 +199,27 @@ export NCE_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # sinks go into the window between the slices' latest sink less the 100 ps
 # limit, with 15 ps kept, and that latest sink. The slices' sinks lie 272 to
 # 315 ps after their clock pin at SS (flat timing of r29 on the slice of
-# r28). Flat timing of r29 read the top's sinks at 440 to 551 ps against the
-# slices' 480 to 539: the early end on the short branch of the
-# trunk-register tree, the late end 14 registers below two leaf buffers of
-# the egress head gate, 67 ps of wire delay from their driver. A dry run on
-# that top, judged on global-route parasitics before and after, moved those
-# registers 39 ps earlier at SS (37 at FF) for a buffer halfway along such a
-# wire, so 0.7 of a wire's delay bounds what its sinks gain.
+# r28). Early leaf drivers get delay buffers; late groups lose balancing
+# buffers ahead of their clock gate, measured one by one on the design.
 export NCE_FLAT_SKEW_LIMIT_PS = 100
 export NCE_ECO_SKEW_MARGIN_PS = 15
 # Hold kept, beyond the loss that the step reckons, at the sinks that it
-# delays and at the outside ends of paths that a split net's registers
-# launch. With 8 ps the dry run read the worst register-to-register hold
-# at FF at 6.6 ps after its 107 buffers, against 12.0 ps before (both on
+# delays and at the outside ends of paths that moved registers launch. With
+# 8 ps a dry run on r29's top read the worst register-to-register hold at FF
+# at 6.6 ps after its 107 buffers, against 12.0 ps before (both on
 # global-route parasitics)
 export NCE_ECO_SKEW_HOLD_MARGIN_PS = 8
 export NCE_ECO_SLICE_SINK_MIN_PS = 272
 export NCE_ECO_SLICE_SINK_MAX_PS = 315
-export NCE_ECO_CLOCK_WIRE_PS = 30
-export NCE_ECO_CLOCK_WIRE_GAIN = 0.7
-export NCE_ECO_CLOCK_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
+# Sign-off's port skew: the registers on the func mode's port paths within
+# 5% of the 909 ps period (45.45 ps) of their mean arrival at every corner.
+# On r36's routed top the flow's extraction read each port register's
+# distance from the mean within 2.6 ps earlier and 3.7 ps later than
+# sign-off did, so the step keeps 8 ps. Scan and test ports are constant in
+# the func mode and clocks are no port paths.
+export NCE_PORT_SKEW_LIMIT_PS = 45
+export NCE_ECO_PORT_SKEW_MARGIN_PS = 8
+export NCE_ECO_PORT_SKEW_SKIP = core_clk ring_clk scan_in* scan_out* scan_en test_mode
 export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report

@@ -22,21 +22,29 @@
 #   on the tree's own balancing buffers, as far as the window's late end,
 #   the sinks' hold slack at FF (less NCE_ECO_SKEW_HOLD_MARGIN_PS) and
 #   their outputs' setup slack at SS allow.
-# - Late sinks, after the window: the clock buffer inputs on their path whose
-#   wire delay from their driver is at least NCE_ECO_CLOCK_WIRE_PS get one
-#   NCE_ECO_CLOCK_WIRE_BUFFER halfway along (the slew step's placement), as
-#   far as the registers below the net keep the setup slack at SS of the
-#   paths they capture from registers elsewhere; paths they launch to
-#   registers elsewhere whose hold at FF would drop under the margin get the
-#   hold step's buffers at their endpoint.
+# - Late groups, whose sinks reach past the window or whose port registers
+#   reach past the band that sign-off's port skew limit
+#   (NCE_PORT_SKEW_LIMIT_PS, less NCE_ECO_PORT_SKEW_MARGIN_PS) leaves about
+#   the port registers' mean: the balancing buffers ahead of their clock
+#   gate come out, as few as bring them inside, as far as their earliest
+#   sinks stay inside (skew_late_plan). Paths they launch whose hold at FF
+#   would drop under the margin get the hold step's buffers at their
+#   endpoint; a group whose captured paths would lose their setup at SS is
+#   left.
+#
+# Until run r36 late sinks got a buffer halfway along long clock wires on
+# their path. In r36 that step put a BUFx12f halfway to eleven leaf buffers
+# spread over the egress skid gate's far leaves: the net stayed long (54 fF,
+# 68 to 107 ps of slew), and the late end went from 579.5 to 585.8 ps where
+# the step had reckoned 36 ps of gain. Half a wire's delay returns as the
+# buffer's own, so the step was dropped.
 #
 # skew_eco_plan reads the design before any edit and returns a dict with
-# the keys early (list of {driver_pin count}), late (dict net -> load pins
-# by name) and hold (list of {endpoint count}), which skew_eco_apply then
-# inserts.
+# the keys early (list of {driver_pin count}), late (list of {gate count})
+# and hold (list of {endpoint count}), which skew_eco_apply then applies.
 
 foreach var {NCE_ECO_SLICE_SINK_MIN_PS NCE_ECO_SLICE_SINK_MAX_PS NCE_ECO_SKEW_MARGIN_PS NCE_ECO_SKEW_HOLD_MARGIN_PS NCE_FLAT_SKEW_LIMIT_PS
-  NCE_BALANCE_BUFFER NCE_ECO_CLOCK_WIRE_PS NCE_ECO_CLOCK_WIRE_GAIN NCE_ECO_CLOCK_WIRE_BUFFER NCE_HOLD_STEP_PS NCE_HOLD_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_SETUP_MARGIN_PS} {
+  NCE_BALANCE_BUFFER NCE_PORT_SKEW_LIMIT_PS NCE_ECO_PORT_SKEW_MARGIN_PS NCE_ECO_PORT_SKEW_SKIP NCE_HOLD_STEP_PS NCE_HOLD_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_SETUP_MARGIN_PS} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "clock_skew_eco: $var is not set"
   }
@@ -90,8 +98,6 @@ proc skew_buffer_delay {} {
 proc skew_eco_plan {} {
   set limit $::env(NCE_FLAT_SKEW_LIMIT_PS)
   set margin $::env(NCE_ECO_SKEW_MARGIN_PS)
-  set wire_min $::env(NCE_ECO_CLOCK_WIRE_PS)
-  set hold_margin $::env(NCE_ECO_HOLD_MARGIN_PS)
   set setup_margin $::env(NCE_ECO_SETUP_MARGIN_PS)
   set skew_hold_margin $::env(NCE_ECO_SKEW_HOLD_MARGIN_PS)
 
@@ -113,7 +119,6 @@ proc skew_eco_plan {} {
   set top_lo 1e9
   set top_hi -1e9
   set sink_at {}
-  set late {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property [$pin instance] ref_name] eq "nce_slice"} continue
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
@@ -123,7 +128,6 @@ proc skew_eco_plan {} {
     set top_lo [expr {min($top_lo, $at)}]
     set top_hi [expr {max($top_hi, $at)}]
     dict set sink_at [get_full_name $pin] $at
-    if {$at > $hi} { lappend late [list $pin $at] }
   }
   puts [format "Skew ECO: slices' sinks %.1f to %.1f ps, top's %.1f to %.1f ps at SS; window %.1f to %.1f ps" \
     $slice_lo $slice_hi $top_lo $top_hi $lo $hi]
@@ -189,111 +193,249 @@ proc skew_eco_plan {} {
     lappend early [list $driver_name $item]
   }
 
-  # Late sinks: long clock wires on their path
-  set wires {}
-  foreach e $late {
-    lassign $e pin at
+  # Late groups: balancing buffers ahead of their gate come out
+  set late_gates [skew_late_plan $sink_at $lo $hi]
+  return [dict create early $early late [dict get $late_gates late] hold [dict get $late_gates hold]]
+}
+
+# Balancing buffers right ahead of a gate's clock pin, nearest the gate
+# first, each with the gain at SS and at FF of taking it and every buffer
+# between it and the gate out: the gate's clock pin then sits where the
+# buffer's input was, so the gain is the arrival at the gate's clock pin less
+# the arrival at that input
+proc skew_balance_chain {gate} {
+  set clk [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  if {[llength $clk] != 1} { return {} }
+  set at_ss [get_property $clk arrival_max_rise]
+  set at_ff [get_property $clk arrival_min_rise]
+  set chain {}
+  set pin $clk
+  while 1 {
     set net [get_nets -of_objects $pin]
     set driver [skew_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver instance]
+    if {![string match *clk_balance* [get_full_name $inst]] || [get_property $inst ref_name] ne $::env(NCE_BALANCE_BUFFER)} break
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    lappend chain [list [get_full_name $inst] [expr {$at_ss - [get_property $input arrival_max_rise]}] \
+      [expr {$at_ff - [get_property $input arrival_min_rise]}]]
+    set pin $input
+  }
+  return $chain
+}
+
+# Registers at the ends of the func mode's port paths: setup paths from input
+# ports and to output ports, other than those named in
+# NCE_ECO_PORT_SKEW_SKIP (clocks, scan and test ports), and other than scan
+# inputs of registers. Sign-off's port skew limit holds these registers
+# within a band about their mean arrival.
+proc skew_port_registers {sink_at} {
+  set skip $::env(NCE_ECO_PORT_SKEW_SKIP)
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    set hit 0
+    foreach pattern $skip { if {[string match $pattern $name]} { set hit 1 } }
+    if {!$hit} { lappend inputs $port }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    set hit 0
+    foreach pattern $skip { if {[string match $pattern [get_name $port]]} { set hit 1 } }
+    if {!$hit} { lappend outputs $port }
+  }
+  set found {}
+  set ends {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach end $ends {
+    if {[$end is_top_level_port]} continue
+    if {[regexp {/(SI|SE)$} [get_full_name $end]]} continue
+    dict set found [get_full_name [$end instance]] 1
+  }
+  set starts {}
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend starts [get_property $path startpoint]
+  }
+  foreach start $starts {
+    if {[$start is_top_level_port]} continue
+    dict set found [get_full_name [$start instance]] 1
+  }
+  set registers {}
+  dict for {name at} $sink_at {
+    set inst [get_full_name [[get_pins $name] instance]]
+    if {[dict exists $found $inst]} { dict set registers $inst $at }
+  }
+  return $registers
+}
+
+# Groups whose sinks reach past the window's late end, or whose port
+# registers reach past the port band's late end, lose balancing buffers
+# ahead of their gate: as few as bring them inside, as far as their earliest
+# sink stays inside the window and their earliest port register inside the
+# band. The balancing step matched the groups' means on estimates before
+# routing; run r36 put the egress skid gate's group of pair 1 at 524 to 580 ps
+# at SS behind a 43 ps balancing buffer, against slices' sinks up to 530 ps.
+# Paths between registers that move are judged with both moves. A group is
+# left when a path it captures would keep less than NCE_ECO_SETUP_MARGIN_PS
+# of setup at SS, or a path it launches to an output port would drop under
+# NCE_ECO_SKEW_HOLD_MARGIN_PS of hold at FF; other ends of such hold paths get
+# the hold step's buffers (one per NCE_HOLD_STEP_PS, as far as setup allows
+# three steps a buffer), or the group is left.
+proc skew_late_plan {sink_at lo hi} {
+  set setup_margin $::env(NCE_ECO_SETUP_MARGIN_PS)
+  set hold_margin $::env(NCE_ECO_SKEW_HOLD_MARGIN_PS)
+  set band [expr {$::env(NCE_PORT_SKEW_LIMIT_PS) - $::env(NCE_ECO_PORT_SKEW_MARGIN_PS)}]
+  set step $::env(NCE_HOLD_STEP_PS)
+
+  set ports [skew_port_registers $sink_at]
+  if {![dict size $ports]} { error "clock_skew_eco: no port registers found" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $ports]] / [dict size $ports]}]
+  set times [dict values $ports]
+  puts [format "Skew ECO: %d port registers, mean %.1f ps, %.1f to %.1f ps at SS; band %.1f to %.1f ps" \
+    [dict size $ports] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {$mean - $band}] [expr {$mean + $band}]]
+  set port_lo [expr {$mean - $band}]
+  set port_hi [expr {$mean + $band}]
+
+  # Sinks by gate: the first clock gate above each sink through buffers
+  set groups {}
+  dict for {name at} $sink_at {
+    set driver [skew_driver [get_nets -of_objects [get_pins $name]]]
     while {$driver ne "" && [skew_is_buffer $driver]} {
       set input [get_pins -of_objects [$driver instance] -filter "direction == input"]
-      set up_net [get_nets -of_objects $input]
-      set up_driver [skew_driver $up_net]
-      if {$up_driver eq ""} break
-      set wire [expr {[get_property $input arrival_max_rise] - [get_property $up_driver arrival_max_rise]}]
-      if {$wire >= $wire_min} {
-        dict set wires [get_full_name $input] [list $input $wire [[[sta::sta_to_db_pin $input] getNet] getName]]
-      }
-      set driver $up_driver
+      set driver [skew_driver [get_nets -of_objects $input]]
     }
+    if {$driver eq "" || ![string match ICG* [get_property [$driver instance] ref_name]]} continue
+    dict lappend groups [get_full_name [$driver instance]] $name
   }
-  # Splitting a net speeds up every load on it, since the far wire's load
-  # leaves the driver, so each net is judged as a whole: every register
-  # below any of its loads may be clocked earlier by up to
-  # NCE_ECO_CLOCK_WIRE_GAIN of the net's longest wire delay at SS, taken as
-  # the bound at FF too. Paths they capture from registers outside keep
-  # their setup at SS, or the net is left; paths they launch to registers
-  # outside that would drop under NCE_ECO_SKEW_HOLD_MARGIN_PS of hold at FF
-  # get the hold step's buffers at their endpoint (one per NCE_HOLD_STEP_PS,
-  # as far as setup allows three steps a buffer), or the net is left.
-  set step $::env(NCE_HOLD_STEP_PS)
-  set by_net {}
-  dict for {name item} $wires {
-    lassign $item input wire net_name
-    dict lappend by_net $net_name [list $name $input $wire]
-  }
-  set late_nets {}
-  set hold_pins {}
-  dict for {net_name items} $by_net {
-    set wire [tcl::mathfunc::max {*}[lmap item $items { lindex $item 2 }]]
-    set gain [expr {$::env(NCE_ECO_CLOCK_WIRE_GAIN) * $wire}]
-    set net [get_nets -of_objects [lindex [lindex $items 0] 1]]
-    set below {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      if {[skew_is_buffer $load]} {
-        lappend below {*}[skew_sinks_below [$load instance]]
-      } else {
-        lappend below [$load instance]
-      }
+
+  # Buffers to take out, by gate, and each moved register's gains
+  set chosen {}
+  set gains {}
+  dict for {gate pins} $groups {
+    set all {}
+    set port_times {}
+    foreach name $pins {
+      set at [dict get $sink_at $name]
+      lappend all $at
+      set inst [get_full_name [[get_pins $name] instance]]
+      if {[dict exists $ports $inst]} { lappend port_times $at }
     }
-    set inside {}
-    foreach reg $below { dict set inside [get_full_name $reg] 1 }
-    set worst_setup 1e9
+    set first [tcl::mathfunc::min {*}$all]
+    set last [tcl::mathfunc::max {*}$all]
+    set port_first [expr {[llength $port_times] ? [tcl::mathfunc::min {*}$port_times] : 1e9}]
+    set port_last [expr {[llength $port_times] ? [tcl::mathfunc::max {*}$port_times] : -1e9}]
+    set over [expr {max($last - $hi, $port_last - $port_hi)}]
+    if {$over <= 0} continue
+    set chain [skew_balance_chain [get_cells $gate]]
+    set count 0
+    set gain_ss 0
+    set gain_ff 0
+    foreach link $chain {
+      lassign $link name g_ss g_ff
+      if {$first - $g_ss < $lo || $port_first - $g_ss < $port_lo} break
+      incr count
+      set gain_ss $g_ss
+      set gain_ff $g_ff
+      if {$g_ss >= $over} break
+    }
+    puts [format "Skew ECO: %s, %d sinks %.1f to %.1f ps (port registers %s), %.1f ps late, %d balancing buffers ahead; %d out, %.1f ps earlier at SS, %.1f at FF" \
+      $gate [llength $pins] $first $last \
+      [expr {[llength $port_times] ? [format "%d, %.1f to %.1f" [llength $port_times] $port_first $port_last] : "none"}] \
+      $over [llength $chain] $count $gain_ss $gain_ff]
+    if {!$count} continue
+    dict set chosen $gate [list $count $gain_ss $gain_ff]
+  }
+
+  # Drop groups whose paths can't take the move until the rest hold
+  while 1 {
+    set gains {}
+    dict for {gate item} $chosen {
+      lassign $item count g_ss g_ff
+      foreach reg [skew_sinks_below [get_cells $gate]] { dict set gains [get_full_name $reg] [list $g_ss $g_ff] }
+    }
     set fixes {}
-    set ok 1
-    foreach reg $below {
-      # Path ends die at the next timing update, which the setup slack read
-      # below starts, so they are read out first (a dead one aborted the
-      # tool in run r36)
-      set ends {}
-      foreach path [find_timing_paths -from $reg -path_delay min -slack_max [expr {$gain + $skew_hold_margin}] \
-        -group_path_count 100 -endpoint_path_count 1] {
-        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
-      }
-      foreach item $ends {
-        lassign $item end slack
-        if {[$end is_top_level_port]} { set ok 0; continue }
-        if {[dict exists $inside [get_full_name [$end instance]]]} continue
-        set need [expr {int(ceil(($gain + $skew_hold_margin - $slack) / double($step)))}]
-        set room [expr {int(floor([get_property $end slack_max] / (3.0 * $step)))}]
-        if {$room < $need} { set ok 0 }
-        set name [get_full_name $end]
-        if {![dict exists $fixes $name] || [lindex [dict get $fixes $name] 1] < $need} {
-          dict set fixes $name [list $end $need]
+    set failed {}
+    dict for {gate item} $chosen {
+      lassign $item count g_ss g_ff
+      set ok 1
+      foreach reg [skew_sinks_below [get_cells $gate]] {
+        # Path ends die at the next timing update, which a slack read
+        # starts, so each search is read out first
+        set ends {}
+        foreach path [find_timing_paths -from $reg -path_delay min -slack_max [expr {$g_ff + $hold_margin}] \
+          -group_path_count 100 -endpoint_path_count 1] {
+          lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+        }
+        foreach item $ends {
+          lassign $item end slack
+          set e_ss 0
+          set e_ff 0
+          if {![$end is_top_level_port] && [dict exists $gains [get_full_name [$end instance]]]} {
+            lassign [dict get $gains [get_full_name [$end instance]]] e_ss e_ff
+          }
+          set after [expr {$slack - $g_ff + $e_ff}]
+          if {$after >= $hold_margin} continue
+          if {[$end is_top_level_port]} {
+            puts [format "Skew ECO: %s: hold to port %s would be %.1f ps" $gate [get_full_name $end] $after]
+            set ok 0
+            continue
+          }
+          set need [expr {int(ceil(($hold_margin - $after) / double($step)))}]
+          set room [expr {int(floor(([get_property $end slack_max] - $e_ss) / (3.0 * $step)))}]
+          if {$room < $need} {
+            puts [format "Skew ECO: %s: hold at %s would be %.1f ps, needs %d buffers, setup allows %d" \
+              $gate [get_full_name $end] $after $need $room]
+            set ok 0
+          }
+          set name [get_full_name $end]
+          if {![dict exists $fixes $name] || [lindex [dict get $fixes $name] 1] < $need} {
+            dict set fixes $name [list $end $need]
+          }
+        }
+        set data {}
+        foreach pin [get_pins -of_objects $reg -filter "direction == input"] {
+          if {![llength [get_property $pin clocks]]} { lappend data $pin }
+        }
+        if {![llength $data]} continue
+        set starts {}
+        foreach path [find_timing_paths -to $data -path_delay max -slack_max [expr {$g_ss + $setup_margin}] \
+          -group_path_count 100 -endpoint_path_count 1] {
+          lappend starts [list [get_property $path startpoint] [get_property $path slack]]
+        }
+        foreach item $starts {
+          lassign $item start slack
+          set s_ss 0
+          if {![$start is_top_level_port] && [dict exists $gains [get_full_name [$start instance]]]} {
+            set s_ss [lindex [dict get $gains [get_full_name [$start instance]]] 0]
+          }
+          set after [expr {$slack - $g_ss + $s_ss}]
+          if {$after < $setup_margin} {
+            puts [format "Skew ECO: %s: setup from %s would be %.1f ps" $gate [get_full_name $start] $after]
+            set ok 0
+          }
         }
       }
-      set data {}
-      foreach pin [get_pins -of_objects $reg -filter "direction == input"] {
-        if {![llength [get_property $pin clocks]]} { lappend data $pin }
-      }
-      if {![llength $data]} continue
-      set starts {}
-      foreach path [find_timing_paths -to $data -path_delay max -slack_max [expr {$gain + $setup_margin}] \
-        -group_path_count 100 -endpoint_path_count 1] {
-        lappend starts [list [get_property $path startpoint] [get_property $path slack]]
-      }
-      foreach item $starts {
-        lassign $item start slack
-        if {[$start is_top_level_port] == 0 && [dict exists $inside [get_full_name [$start instance]]]} continue
-        set worst_setup [expr {min($worst_setup, $slack)}]
-      }
+      if {!$ok} { lappend failed $gate }
     }
-    if {$worst_setup - $gain < $setup_margin} { set ok 0 }
-    puts [format "Skew ECO: %s, %d far loads, longest wire %.1f ps, %d registers below, at most %.1f ps earlier; setup %s, %d endpoints outside for hold buffers%s" \
-      $net_name [llength $items] $wire [llength $below] $gain \
-      [expr {$worst_setup < 1e9 ? [format %.1f $worst_setup] : "none under that"}] [dict size $fixes] \
-      [expr {$ok ? "" : ", left"}]]
-    if {!$ok} continue
-    foreach item $items {
-      lassign $item name input
-      dict set late_nets $net_name $name $input
-    }
-    dict for {name fix} $fixes {
-      puts "Skew ECO: hold buffers at $name: [lindex $fix 1]"
-      lappend hold_pins $fix
+    if {![llength $failed]} break
+    foreach gate $failed {
+      puts "Skew ECO: $gate left"
+      dict unset chosen $gate
     }
   }
-  return [dict create early $early late $late_nets hold $hold_pins]
+  set late {}
+  dict for {gate item} $chosen { lappend late [list $gate [lindex $item 0]] }
+  set hold {}
+  dict for {name fix} $fixes {
+    puts "Skew ECO: hold buffers at $name: [lindex $fix 1]"
+    lappend hold $fix
+  }
+  puts "Skew ECO: [llength $late] gates lose balancing buffers, [llength $hold] inputs get hold buffers"
+  return [dict create late $late hold $hold]
 }
 
 # Register and register-file cells clocked through a clock buffer
@@ -319,11 +461,11 @@ proc skew_sinks_below {inst} {
   return $found
 }
 
-# Inserts the plan; returns the number of buffers. eco_slew_buffers is the
-# route ECO's halfway placement (hold_eco.tcl).
+# Applies the plan; returns the numbers of buffers added and taken out
 proc skew_eco_apply {plan} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
+  set removed 0
   foreach item [dict get $plan early] {
     lassign $item driver_name count
     set driver [get_pins $driver_name]
@@ -341,7 +483,30 @@ proc skew_eco_apply {plan} {
       incr added
     }
   }
-  incr added [eco_slew_buffers [dict get $plan late] $::env(NCE_ECO_CLOCK_WIRE_BUFFER)]
+  # Balancing buffers out, nearest the gate first: the gate's clock pin
+  # goes onto the buffer's input net, and the buffer and its output net go
+  set block [ord::get_db_block]
+  foreach item [dict get $plan late] {
+    lassign $item gate_name count
+    for {set index 0} {$index < $count} {incr index} {
+      set clk [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
+      set buffer [sta::sta_to_db_inst [[skew_driver [get_nets -of_objects $clk]] instance]]
+      set input_net ""
+      set output_net ""
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+      }
+      if {$input_net eq "" || $output_net eq ""} { error "clock_skew_eco: [$buffer getName] has no input or output net" }
+      set clk_iterm [sta::sta_to_db_pin $clk]
+      $clk_iterm disconnect
+      $clk_iterm connect $input_net
+      puts "Skew ECO: [$buffer getName] out, $gate_name on [$input_net getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      incr removed
+    }
+  }
   incr added [nce_buffer_pins [dict get $plan hold] $::env(NCE_HOLD_BUFFER) skew_hold_]
-  return $added
+  return [list $added $removed]
 }
