@@ -17,7 +17,9 @@ two flow configurations. Run ahead of a build, it
 Which stage reads a file comes from the level's configuration: a hook
 variable names a script and gives its stage, a script named on a code line of another
 (not in a comment) inherits that script's stage, an NCE_* variable belongs to
-the earliest stage whose script reads it, a design file (RTL or flow SDC) named in
+the earliest stage whose script reads it (an NCE_* variable that was
+removed and that no script reads restarts nothing: the script that read it
+changed, and restarts its own stage), a design file (RTL or flow SDC) named in
 the configuration belongs to synthesis, and a changed configuration variable
 to the stage of the table below, or to synthesis when the table does not
 have it. The slice's new views then restart the top by date, as before.
@@ -129,13 +131,18 @@ def script_stages(root, level, config):
     return stages, texts
 
 
+def readers(var, texts):
+    """Flow scripts whose text names the variable."""
+    return [n for n in texts if re.search(rf"\b{var}\b", texts[n])]
+
+
 def var_stage(var, scripts, texts):
     if var in VAR_STAGE:
         return VAR_STAGE[var]
     if var.startswith("NCE_"):
-        readers = [scripts[n] for n in scripts if re.search(rf"\b{var}\b", texts[n])]
-        if readers:
-            return min(readers, key=STAGES.index)
+        stages = [scripts[n] for n in readers(var, texts) if n in scripts]
+        if stages:
+            return min(stages, key=STAGES.index)
     return "synth"
 
 
@@ -191,6 +198,12 @@ def main(argv):
                     before = parse_config(old["configs"].get(level, ""))
                     for var in sorted(set(before) | set(config)):
                         if before.get(var) != config.get(var):
+                            if var not in config and var.startswith("NCE_") and \
+                                    var not in VAR_STAGE and not readers(var, texts):
+                                # A script that read it no longer does, so
+                                # that script changed and restarts its stage
+                                print(f"stamps: {level}: variable {var} removed, and no script reads it")
+                                continue
                             mark(level, var_stage(var, scripts, texts), f"{f} {why}, variable {var}")
                 elif f.startswith("flow/scripts/") and os.path.basename(f) in scripts:
                     mark(level, scripts[os.path.basename(f)], f"{f} {why}")
