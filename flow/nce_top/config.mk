@@ -205,10 +205,10 @@ export NCE_FLAT_SKEW_LIMIT_PS = 100
 export NCE_ECO_SKEW_MARGIN_PS = 15
 # Hold kept, beyond the loss that the step reckons, at the sinks that it
 # delays and at the outside ends of paths that moved registers launch. With
-# 8 ps a dry run on r29's top read the worst register-to-register hold at FF
-# at 6.6 ps after its 107 buffers, against 12.0 ps before (both on
-# global-route parasitics)
-export NCE_ECO_SKEW_HOLD_MARGIN_PS = 8
+# 8 ps, r37's first ECO reckoned at least 8 ps after one buffer at
+# u_egress/gen_pair[1].head_q[135]/SI, which the skid gate's move had cut
+# by 21.9 ps at FF, and sign-off read 4.4 ps there
+export NCE_ECO_SKEW_HOLD_MARGIN_PS = 15
 export NCE_ECO_SLICE_SINK_MIN_PS = 272
 export NCE_ECO_SLICE_SINK_MAX_PS = 315
 # Sign-off's port skew: the registers on the func mode's port paths within
@@ -220,6 +220,12 @@ export NCE_ECO_SLICE_SINK_MAX_PS = 315
 export NCE_PORT_SKEW_LIMIT_PS = 45
 export NCE_ECO_PORT_SKEW_MARGIN_PS = 8
 export NCE_ECO_PORT_SKEW_SKIP = core_clk ring_clk scan_in* scan_out* scan_en test_mode
+# A gate that loses its balancing buffer takes the slower edge of the net
+# above on its clock pin, which raises its setup time, and its enable is
+# routed again: run r37's first ECO took the ingress beat 0 gate's buffer
+# out and its enable's setup fell by 46.4 ps for a 35.8 ps earlier clock
+# (setup time +4.9 ps, arrival +5.7 ps), to -6.2 ps. Kept beyond the gain:
+export NCE_ECO_GATE_SETUP_ALLOWANCE_PS = 12
 export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report

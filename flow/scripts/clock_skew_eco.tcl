@@ -22,15 +22,14 @@
 #   on the tree's own balancing buffers, as far as the window's late end,
 #   the sinks' hold slack at FF (less NCE_ECO_SKEW_HOLD_MARGIN_PS) and
 #   their outputs' setup slack at SS allow.
-# - Late groups, whose sinks reach past the window or whose port registers
-#   reach past the band that sign-off's port skew limit
-#   (NCE_PORT_SKEW_LIMIT_PS, less NCE_ECO_PORT_SKEW_MARGIN_PS) leaves about
-#   the port registers' mean: the balancing buffers ahead of their clock
-#   gate come out, as few as bring them inside, as far as their earliest
-#   sinks stay inside (skew_late_plan). Paths they launch whose hold at FF
-#   would drop under the margin get the hold step's buffers at their
-#   endpoint; a group whose captured paths would lose their setup at SS is
-#   left.
+# - Late sinks, past the window or, for port registers, past the band that
+#   sign-off's port skew limit (NCE_PORT_SKEW_LIMIT_PS, less
+#   NCE_ECO_PORT_SKEW_MARGIN_PS) leaves about the port registers' mean
+#   (skew_late_plan): a late gate group loses balancing buffers ahead of its
+#   gate, and a late register on a far leaf moves to a nearer leaf of its
+#   gate. Paths they launch whose hold at FF would drop under the margin get
+#   the hold step's buffers at their endpoint; a move whose captured paths
+#   would lose their setup at SS is left.
 #
 # Until run r36 late sinks got a buffer halfway along long clock wires on
 # their path. In r36 that step put a BUFx12f halfway to eleven leaf buffers
@@ -40,11 +39,12 @@
 # buffer's own, so the step was dropped.
 #
 # skew_eco_plan reads the design before any edit and returns a dict with
-# the keys early (list of {driver_pin count}), late (list of {gate count})
-# and hold (list of {endpoint count}), which skew_eco_apply then applies.
+# the keys early (list of {driver_pin count}), late (list of {gate count}),
+# moved (list of {clock_pin leaf_driver_pin}) and hold (list of {endpoint
+# count}), which skew_eco_apply then applies.
 
 foreach var {NCE_ECO_SLICE_SINK_MIN_PS NCE_ECO_SLICE_SINK_MAX_PS NCE_ECO_SKEW_MARGIN_PS NCE_ECO_SKEW_HOLD_MARGIN_PS NCE_FLAT_SKEW_LIMIT_PS
-  NCE_BALANCE_BUFFER NCE_PORT_SKEW_LIMIT_PS NCE_ECO_PORT_SKEW_MARGIN_PS NCE_ECO_PORT_SKEW_SKIP NCE_HOLD_STEP_PS NCE_HOLD_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_SETUP_MARGIN_PS} {
+  NCE_BALANCE_BUFFER NCE_PORT_SKEW_LIMIT_PS NCE_ECO_PORT_SKEW_MARGIN_PS NCE_ECO_PORT_SKEW_SKIP NCE_ECO_GATE_SETUP_ALLOWANCE_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_SETUP_MARGIN_PS} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "clock_skew_eco: $var is not set"
   }
@@ -194,8 +194,8 @@ proc skew_eco_plan {} {
   }
 
   # Late groups: balancing buffers ahead of their gate come out
-  set late_gates [skew_late_plan $sink_at $lo $hi]
-  return [dict create early $early late [dict get $late_gates late] hold [dict get $late_gates hold]]
+  set late_plan [skew_late_plan $sink_at $lo $hi]
+  return [dict create early $early late [dict get $late_plan late] moved [dict get $late_plan moved] hold [dict get $late_plan hold]]
 }
 
 # Balancing buffers right ahead of a gate's clock pin, nearest the gate
@@ -271,21 +271,37 @@ proc skew_port_registers {sink_at} {
   return $registers
 }
 
-# Groups whose sinks reach past the window's late end, or whose port
-# registers reach past the port band's late end, lose balancing buffers
-# ahead of their gate: as few as bring them inside, as far as their earliest
-# sink stays inside the window and their earliest port register inside the
-# band. The balancing step matched the groups' means on estimates before
-# routing; run r36 put the egress skid gate's group of pair 1 at 524 to 580 ps
-# at SS behind a 43 ps balancing buffer, against slices' sinks up to 530 ps.
-# Paths between registers that move are judged with both moves. A group is
-# left when a path it captures would keep less than NCE_ECO_SETUP_MARGIN_PS
-# of setup at SS, or a path it launches to an output port would drop under
-# NCE_ECO_SKEW_HOLD_MARGIN_PS of hold at FF; other ends of such hold paths get
-# the hold step's buffers (one per NCE_HOLD_STEP_PS, as far as setup allows
-# three steps a buffer), or the group is left.
+# Late sinks, past the window's late end or, for port registers, past the
+# port band's late end, are moved earlier in two ways:
+#
+# - A late gate group loses balancing buffers ahead of its gate: as few as
+#   bring it inside, as far as its earliest sink stays inside the window and
+#   its earliest port register inside the band, and as far as the gate's own
+#   enable keeps NCE_ECO_SETUP_MARGIN_PS of setup after the gain and
+#   NCE_ECO_GATE_SETUP_ALLOWANCE_PS: the gate's clock pin then takes the
+#   slower edge of the net above (run r37: the ingress beat 0 gate's setup
+#   time rose by 4.9 ps and its enable's arrival by 5.7 ps after routing,
+#   against a 35.8 ps gain). The balancing step matched the groups' means on
+#   estimates before routing; run r36 put the egress skid gate's group of
+#   pair 1 at 524 to 580 ps at SS behind a 43 ps balancing buffer, against
+#   slices' sinks up to 530 ps.
+# - A late register on a leaf net whose driver is far from it moves to the
+#   nearest leaf net of the same gate, when that leaf's driver is less than
+#   half as far and its registers arrive inside the window and the band; its
+#   arrival is then reckoned as theirs. Run r36's tree put
+#   u_ingress/write_data[6] on a leaf 57 um away with two write_addr
+#   registers, 50 ps after the port registers' mean, while a leaf of the same
+#   gate 25 um from it clocks its neighbours 38 ps earlier.
+#
+# Paths between registers that move are judged with both moves. A move is
+# left when a path its registers capture would keep less than
+# NCE_ECO_SETUP_MARGIN_PS of setup at SS, or a path they launch to an output
+# port would drop under NCE_ECO_SKEW_HOLD_MARGIN_PS of hold at FF; other ends
+# of such hold paths get the hold step's buffers (one per NCE_HOLD_STEP_PS,
+# as far as setup allows three steps a buffer), or the move is left.
 proc skew_late_plan {sink_at lo hi} {
   set setup_margin $::env(NCE_ECO_SETUP_MARGIN_PS)
+  set gate_allowance $::env(NCE_ECO_GATE_SETUP_ALLOWANCE_PS)
   set hold_margin $::env(NCE_ECO_SKEW_HOLD_MARGIN_PS)
   set band [expr {$::env(NCE_PORT_SKEW_LIMIT_PS) - $::env(NCE_ECO_PORT_SKEW_MARGIN_PS)}]
   set step $::env(NCE_HOLD_STEP_PS)
@@ -312,9 +328,11 @@ proc skew_late_plan {sink_at lo hi} {
     dict lappend groups [get_full_name [$driver instance]] $name
   }
 
-  # Buffers to take out, by gate, and each moved register's gains
-  set chosen {}
-  set gains {}
+  # Moves: name -> {registers gain_ss gain_ff}; gates: gate -> count;
+  # sinks: clock pin name -> leaf driver pin name
+  set moves {}
+  set gates {}
+  set sinks {}
   dict for {gate pins} $groups {
     set all {}
     set port_times {}
@@ -330,39 +348,90 @@ proc skew_late_plan {sink_at lo hi} {
     set port_last [expr {[llength $port_times] ? [tcl::mathfunc::max {*}$port_times] : -1e9}]
     set over [expr {max($last - $hi, $port_last - $port_hi)}]
     if {$over <= 0} continue
+    set gate_setup 1e9
+    foreach pin [get_pins -of_objects [get_cells $gate] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} continue
+      set s [get_property $pin slack_max]
+      if {[string is double -strict $s]} { set gate_setup [expr {min($gate_setup, $s)}] }
+    }
     set chain [skew_balance_chain [get_cells $gate]]
     set count 0
     set gain_ss 0
     set gain_ff 0
+    set stop ""
     foreach link $chain {
       lassign $link name g_ss g_ff
-      if {$first - $g_ss < $lo || $port_first - $g_ss < $port_lo} break
+      if {$first - $g_ss < $lo || $port_first - $g_ss < $port_lo} { set stop ", early end"; break }
+      if {$gate_setup - $g_ss - $gate_allowance < $setup_margin} { set stop ", gate enable setup"; break }
       incr count
       set gain_ss $g_ss
       set gain_ff $g_ff
       if {$g_ss >= $over} break
     }
-    puts [format "Skew ECO: %s, %d sinks %.1f to %.1f ps (port registers %s), %.1f ps late, %d balancing buffers ahead; %d out, %.1f ps earlier at SS, %.1f at FF" \
+    puts [format "Skew ECO: %s, %d sinks %.1f to %.1f ps (port registers %s), %.1f ps late, gate enable setup %.1f ps, %d balancing buffers ahead; %d out%s, %.1f ps earlier at SS, %.1f at FF" \
       $gate [llength $pins] $first $last \
       [expr {[llength $port_times] ? [format "%d, %.1f to %.1f" [llength $port_times] $port_first $port_last] : "none"}] \
-      $over [llength $chain] $count $gain_ss $gain_ff]
+      $over $gate_setup [llength $chain] $count $stop $gain_ss $gain_ff]
     if {!$count} continue
-    dict set chosen $gate [list $count $gain_ss $gain_ff]
+    dict set gates $gate $count
+    dict set moves $gate [list [skew_sinks_below [get_cells $gate]] $gain_ss $gain_ff]
   }
 
-  # Drop groups whose paths can't take the move until the rest hold
+  # Late registers on far leaves, in groups that keep their buffers
+  dict for {gate pins} $groups {
+    if {[dict exists $gates $gate]} continue
+    set leaves [skew_leaf_drivers [get_cells $gate]]
+    foreach name $pins {
+      set at [dict get $sink_at $name]
+      set pin [get_pins $name]
+      set reg [$pin instance]
+      set is_port [dict exists $ports [get_full_name $reg]]
+      if {$at <= $hi && (!$is_port || $at <= $port_hi)} continue
+      set own [skew_driver [get_nets -of_objects $pin]]
+      if {$own eq ""} continue
+      set own_distance [skew_distance $own $pin]
+      set best ""
+      set best_distance 1e9
+      foreach leaf $leaves {
+        lassign $leaf driver late_ss late_ff
+        if {[get_full_name $driver] eq [get_full_name $own]} continue
+        set distance [skew_distance $driver $pin]
+        if {$distance >= $own_distance / 2.0 || $distance >= $best_distance} continue
+        if {$late_ss > $hi || $late_ss < $lo} continue
+        if {$is_port && ($late_ss > $port_hi || $late_ss < $port_lo)} continue
+        set best $leaf
+        set best_distance $distance
+      }
+      if {$best eq ""} {
+        puts [format "Skew ECO: %s at %.1f ps, %.1f um from its leaf driver, no nearer leaf of its gate inside" \
+          $name $at $own_distance]
+        continue
+      }
+      lassign $best driver late_ss late_ff
+      set g_ss [expr {$at - $late_ss}]
+      set g_ff [expr {[get_property $pin arrival_min_rise] - $late_ff}]
+      puts [format "Skew ECO: %s at %.1f ps, %.1f um from %s; %s %.1f um away clocks its registers by %.1f ps: %.1f ps earlier at SS, %.1f at FF" \
+        $name $at $own_distance [get_full_name [$own instance]] [get_full_name [$driver instance]] $best_distance \
+        $late_ss $g_ss $g_ff]
+      if {$g_ss <= 0} continue
+      dict set sinks $name [get_full_name $driver]
+      dict set moves $name [list [list $reg] $g_ss $g_ff]
+    }
+  }
+
+  # Drop moves whose paths can't take them until the rest hold
   while 1 {
     set gains {}
-    dict for {gate item} $chosen {
-      lassign $item count g_ss g_ff
-      foreach reg [skew_sinks_below [get_cells $gate]] { dict set gains [get_full_name $reg] [list $g_ss $g_ff] }
+    dict for {key item} $moves {
+      lassign $item registers g_ss g_ff
+      foreach reg $registers { dict set gains [get_full_name $reg] [list $g_ss $g_ff] }
     }
     set fixes {}
     set failed {}
-    dict for {gate item} $chosen {
-      lassign $item count g_ss g_ff
+    dict for {key item} $moves {
+      lassign $item registers g_ss g_ff
       set ok 1
-      foreach reg [skew_sinks_below [get_cells $gate]] {
+      foreach reg $registers {
         # Path ends die at the next timing update, which a slack read
         # starts, so each search is read out first
         set ends {}
@@ -380,7 +449,7 @@ proc skew_late_plan {sink_at lo hi} {
           set after [expr {$slack - $g_ff + $e_ff}]
           if {$after >= $hold_margin} continue
           if {[$end is_top_level_port]} {
-            puts [format "Skew ECO: %s: hold to port %s would be %.1f ps" $gate [get_full_name $end] $after]
+            puts [format "Skew ECO: %s: hold to port %s would be %.1f ps" $key [get_full_name $end] $after]
             set ok 0
             continue
           }
@@ -388,7 +457,7 @@ proc skew_late_plan {sink_at lo hi} {
           set room [expr {int(floor(([get_property $end slack_max] - $e_ss) / (3.0 * $step)))}]
           if {$room < $need} {
             puts [format "Skew ECO: %s: hold at %s would be %.1f ps, needs %d buffers, setup allows %d" \
-              $gate [get_full_name $end] $after $need $room]
+              $key [get_full_name $end] $after $need $room]
             set ok 0
           }
           set name [get_full_name $end]
@@ -414,28 +483,67 @@ proc skew_late_plan {sink_at lo hi} {
           }
           set after [expr {$slack - $g_ss + $s_ss}]
           if {$after < $setup_margin} {
-            puts [format "Skew ECO: %s: setup from %s would be %.1f ps" $gate [get_full_name $start] $after]
+            puts [format "Skew ECO: %s: setup from %s would be %.1f ps" $key [get_full_name $start] $after]
             set ok 0
           }
         }
       }
-      if {!$ok} { lappend failed $gate }
+      if {!$ok} { lappend failed $key }
     }
     if {![llength $failed]} break
-    foreach gate $failed {
-      puts "Skew ECO: $gate left"
-      dict unset chosen $gate
+    foreach key $failed {
+      puts "Skew ECO: $key left"
+      dict unset moves $key
+      dict unset gates $key
+      dict unset sinks $key
     }
   }
   set late {}
-  dict for {gate item} $chosen { lappend late [list $gate [lindex $item 0]] }
+  dict for {gate count} $gates { lappend late [list $gate $count] }
+  set moved {}
+  dict for {name driver} $sinks { lappend moved [list $name $driver] }
   set hold {}
   dict for {name fix} $fixes {
     puts "Skew ECO: hold buffers at $name: [lindex $fix 1]"
     lappend hold $fix
   }
-  puts "Skew ECO: [llength $late] gates lose balancing buffers, [llength $hold] inputs get hold buffers"
-  return [dict create late $late hold $hold]
+  puts "Skew ECO: [llength $late] gates lose balancing buffers, [llength $moved] registers change leaf, [llength $hold] inputs get hold buffers"
+  return [dict create late $late moved $moved hold $hold]
+}
+
+# Manhattan distance in um between two pins' locations
+proc skew_distance {a b} {
+  lassign [[sta::sta_to_db_pin $a] getAvgXY] found ax ay
+  lassign [[sta::sta_to_db_pin $b] getAvgXY] found bx by
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+
+# Leaf drivers below a gate: buffer outputs that drive registers, each with
+# the latest arrival at SS and at FF among those registers' clock pins
+proc skew_leaf_drivers {gate} {
+  set leaves {}
+  set frontier [list $gate]
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        set late_ss -1e9
+        set late_ff -1e9
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+          if {[skew_is_buffer $load]} {
+            lappend next [$load instance]
+          } else {
+            set late_ss [expr {max($late_ss, [get_property $load arrival_max_rise])}]
+            set late_ff [expr {max($late_ff, [get_property $load arrival_min_rise])}]
+          }
+        }
+        if {$late_ss > -1e9 && [skew_is_buffer $out]} { lappend leaves [list $out $late_ss $late_ff] }
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
 }
 
 # Register and register-file cells clocked through a clock buffer
@@ -506,6 +614,15 @@ proc skew_eco_apply {plan} {
       odb::dbNet_destroy $output_net
       incr removed
     }
+  }
+  # Registers onto a nearer leaf of their gate
+  foreach item [dict get $plan moved] {
+    lassign $item name driver_name
+    set clk_iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [[sta::sta_to_db_pin [get_pins $driver_name]] getNet]
+    $clk_iterm disconnect
+    $clk_iterm connect $net
+    puts "Skew ECO: $name onto [$net getName]"
   }
   incr added [nce_buffer_pins [dict get $plan hold] $::env(NCE_HOLD_BUFFER) skew_hold_]
   return [list $added $removed]

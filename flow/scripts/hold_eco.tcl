@@ -27,8 +27,8 @@
 #
 # The same session moves the top's core_clk sinks into the window that flat
 # timing's skew limit leaves beside the slices' sinks (clock_skew_eco.tcl):
-# delay buffers in front of early leaf drivers, and late groups' balancing
-# buffers taken out.
+# delay buffers in front of early leaf drivers, late groups' balancing
+# buffers taken out, and late registers moved to a nearer leaf.
 
 foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_SLEW_BLOCKS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_CLOCK_SLEW_PS NCE_ECO_CLOCK_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
@@ -230,8 +230,8 @@ proc eco_slew_buffers {nets cell} {
 # Flat clock skew, read before any edit as well (clock_skew_eco.tcl)
 source [file join [file dirname [info script]] clock_skew_eco.tcl]
 set eco_skew_plan [skew_eco_plan]
-set eco_skew_count [expr {[llength [dict get $eco_skew_plan early]] + [llength [dict get $eco_skew_plan late]]}]
-puts "Skew ECO: [llength [dict get $eco_skew_plan early]] early leaf drivers, [llength [dict get $eco_skew_plan late]] late gates"
+set eco_skew_count [expr {[llength [dict get $eco_skew_plan early]] + [llength [dict get $eco_skew_plan late]] + [llength [dict get $eco_skew_plan moved]]}]
+puts "Skew ECO: [llength [dict get $eco_skew_plan early]] early leaf drivers, [llength [dict get $eco_skew_plan late]] late gates, [llength [dict get $eco_skew_plan moved]] registers to a nearer leaf"
 
 if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_nets] || $eco_skew_count} {
   # Filler masters, to place the fill again afterwards
