@@ -11,6 +11,20 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
+Release 1.3 is main as of run r37. Its RTL mends two faults of release
+1.2 in the rate loop's order rule and in the cycle in which ``idle`` rises
+after a block closes (the specification, Rate loop, and the register map,
+Status), its slice views hold the wires into the slices to 320 ps (Slice
+input transitions), and its top's clock balance and route ECO are new
+(the specification, Clocks and clock gating). The slice is release 1.0's.
+The top was built in run r36 and its route ECO run again in run r37; both
+levels give SIGNOFF PASS (the top's at 42476b5 on r37's build) and every
+project script passes. No single ``make signoff`` built it from an empty
+folder: the run r37 record says which stages come from which commit.
+Where release 1.3's figures are not given, this document gives release
+1.2's or 1.0's, with the run that made them, for parts that release 1.3
+did not change.
+
 Release 1.2 has the framing-error count (the register map, Status) in its
 RTL, and its top is built again from synthesis inside release 1.0's outline,
 around release 1.0's slice, which is unchanged. Every flop of the top is on
@@ -22,18 +36,9 @@ folder, started at that commit, in which both levels met every check; the
 top's verdict failed there only on a pending row left from the first
 attempt (run r34), which 9610586 removes with no other change, and the
 top's sign-off at 9610586 on that build gives SIGNOFF PASS.
-``make signoff`` ends with ``make handoff``, which writes release 1.2's
-views, and with the output transition check. Where release 1.2's figures
-are not given, this document gives release 1.0's, with the run that made
-them.
 
-Main has changed since release 1.2 in the rate loop's order rule and in
-the cycle in which ``idle`` rises after a block closes (the specification,
-Rate loop, and the register map, Status), and its slice views hold the
-wires into the slices to 320 ps (Slice input transitions). Its top, built
-in run r36, is not signed off, because it misses port skew by 4.5 ps at SS
-and TT and flat ``core_clk`` skew by 32 ps (Open items). Views that
-``make handoff`` writes from main are labelled a release 1.3 candidate.
+``make signoff`` ends with ``make handoff``, which writes the views of
+the build it signed off, and with the output transition check.
 
 Release 1.1 added the count as a functional ECO on release 1.0's routed top,
 with release 1.0's slice. Its top signed off (``nce_top-eco1``, SIGNOFF
@@ -230,6 +235,12 @@ sink of both levels, at SS only.
 =========================================  =======  =============  ========  ========  ======
 figure                                     release  SS             TT        FF        run
 =========================================  =======  =============  ========  ========  ======
+``core_clk``, mean at the port registers   1.3      458.1 ps       350.9 ps  291.5 ps  r37
+``ring_clk``, mean at the port registers   1.3      187.4 ps       142.7 ps  117.7 ps  r37
+``core_clk``, worst port register off it   1.3      37.7 ps        28.1 ps   22.5 ps   r37
+``core_clk``, flat, every sink             1.3      453 to 536 ps  not run   not run   r37
+``core_clk``, flat skew                    1.3      83 ps          not run   not run   r37
+``ring_clk``, flat, every sink             1.3      141 to 212 ps  not run   not run   r37
 ``core_clk``, mean at the port registers   1.2      447.4 ps       345.1 ps  288.2 ps  r35
 ``ring_clk``, mean at the port registers   1.2      194.2 ps       148.9 ps  123.7 ps  r35
 ``core_clk``, worst port register off it   1.2      21.2 ps        23.6 ps   26.0 ps   r35
@@ -300,7 +311,9 @@ repair aiming 30 ps above zero, release 1.2 meets it (run r35): the worst
 input path is ``s_axis_tlast`` into ``u_ingress/framing_fault`` at +6.0 ps
 at SS, and the beat gates' enables +6.5 ps at their worst
 (``gen_beat[0]``). The stream inputs that run from the south edge up the spine
-are the top's thinnest setup margin (run r35 record).
+are the top's thinnest setup margin (run r35 record). In release 1.3 the
+top's worst setup path is ``s_axis_tvalid`` into ``u_ingress/slot_full[6]``
+at +27.7 ps at SS (run r37).
 
 Output port transitions
 -----------------------
@@ -312,12 +325,14 @@ stands at its pin (see Pins), so the wire between them adds little.
 Liberty view at 10 fF and by STA at the ports of the routed top with its
 parasitics:
 
-===========================  ====================  ================  ======  =====
-reading                      worst port            transition at SS  limit   run
-===========================  ====================  ================  ======  =====
-slow Liberty view, 10 fF     ``scan_out[39]``      79.8 ps           320 ps  r35
-STA on the routed top        ``m_axis_tdata[54]``  89.8 ps           320 ps  r35
-===========================  ====================  ================  ======  =====
+===========================  =====================  ================  ======  =====
+reading                      worst port             transition at SS  limit   run
+===========================  =====================  ================  ======  =====
+slow Liberty view, 10 fF     ``scan_out[34]``       80.8 ps           320 ps  r37
+STA on the routed top        ``m_axis_tdata[231]``  96.2 ps           320 ps  r37
+slow Liberty view, 10 fF     ``scan_out[39]``       79.8 ps           320 ps  r35
+STA on the routed top        ``m_axis_tdata[54]``   89.8 ps           320 ps  r35
+===========================  =====================  ================  ======  =====
 
 Release 1.1 missed the limit because its port buffers stood up to 160 um
 from their pins, and its Liberty view shows a buffer's own transition with
@@ -330,9 +345,9 @@ Slice input transitions
 The slice is signed off with a ``BUFx4_ASAP7_75t_R`` driving every input,
 and its timing views give every input pin the kit's 320 ps transition
 limit, so the top's repair and sign-off hold the wires into the slices to
-it. A chip that places the slice itself must do the same. On main's top the
-worst slice input pin reads 264.8 ps at SS (``u_slice3/scan_in[5]``, run
-r36). Release 1.2's views had no such limit, and its top left
+it. A chip that places the slice itself must do the same. On release
+1.3's top the worst slice input pin reads 275.2 ps at SS
+(``u_slice3/scan_in[5]``, run r37, STA on the flow's extraction). Release 1.2's views had no such limit, and its top left
 ``u_slice3/scan_in[2]`` at 419.7 ps (run r35).
 
 Resets
@@ -509,7 +524,12 @@ Open items and what was not checked
      - state
      - run
    * - release run
-     - Release 1.2: one ``make signoff`` of 57d7315 on a clean clone with
+     - Release 1.3: no ``make signoff`` from an empty folder at one
+       commit. The slice and the top up to detailed route were built in
+       run r36 at three commits with the same stage inputs, and run r37
+       built the top again from its route ECO on; the top's sign-off at
+       42476b5 on that build gives SIGNOFF PASS, the slice's SIGNOFF PASS
+       in the same run. Release 1.2: one ``make signoff`` of 57d7315 on a clean clone with
        an empty build folder, started at that commit, gives slice SIGNOFF
        PASS and top SIGNOFF FAIL only on the stale pending row of the
        first attempt (r34), with every timing item and project script
@@ -519,37 +539,33 @@ Open items and what was not checked
        Release 1.0's run (r31) had been taken up at the top's final report
        after later commits, and release 1.1's clean-checkout run (r33)
        began at one commit and took later ones by fast-forward.
-     - r35, r34, r31, r33
-   * - main's top, not signed off
-     - port skew of ``core_clk`` at SS 49.97 ps and at TT 46.03 ps against
-       45.45 ps, on ``u_ingress/write_data[6]`` (one of 832 port
-       registers), and flat ``core_clk`` skew 132 ps against 100 ps (454 to
-       586 ps, late end ``u_egress/gen_pair[1].skid_q[153]``). Setup
-       +24.8 ps at SS and hold +9.6 ps at FF in sign-off, +19 ps and +5 ps
-       flat. Both misses are listed in ``signoff/pending`` with their causes
-     - r36
+     - r37, r36, r35, r34, r31, r33
    * - top hold margins
-     - release 1.2: +13.6 ps at FF in sign-off and +5 ps in flat timing;
+     - release 1.3: +12.7 ps at FF in sign-off
+       (``u_egress/gen_pair[1].skid_q[206]`` to ``head_q[206]``) and +5 ps
+       in flat timing; setup +27.7 ps at SS in sign-off and +18 ps flat.
+       Release 1.2: +13.6 ps at FF in sign-off and +5 ps in flat timing;
        setup +6.0 ps at SS in both.
        Release 1.0: hold +0.79 ps at FF in sign-off (``s_axis_tdata[116]``),
        +0 ps in flat timing (``scan_in[17]`` into ``u_slice1``, no
        endpoint under zero). Release 1.1: +0.65 ps in sign-off, +0.7 ps flat
        (``s_axis_tdata[116]``)
-     - r35, r31, r33
+     - r37, r35, r31, r33
    * - flat core_clk skew
-     - release 1.2: 86 ps against 100 ps (458 to 545 ps). The early end
+     - release 1.3: 83 ps against 100 ps (453 to 536 ps). Release 1.2: 86 ps against 100 ps (458 to 545 ps). The early end
        of release 1.1's window is traced in run r34. Release 1.0: 97 ps, with the top's own sinks
        widening the slices' window by 40 ps at its early end
        (``u_ingress/write_en``). Release 1.1: 96 ps
-     - r35, r34, r31, r33
+     - r37, r35, r34, r31, r33
    * - output-port transitions and port cells
-     - release 1.2: worst output 89.8 ps by STA and 79.8 ps in the view
+     - release 1.3: worst output 96.2 ps by STA and 80.8 ps in the view,
+       farthest port cell 8.6 um from its pin. Release 1.2: worst output 89.8 ps by STA and 79.8 ps in the view
        (``make port-transitions``), farthest port cell 6.2 um from its pin
        (``make port-cells``). Releases 1.0 and
        1.1: five output ports over 320 ps at SS into 10 fF, the worst
        ``scan_out[23]`` at 402 ps, whose buffer stood 115 um from its port
        and met its own slew only by an LVT swap in the final report
-     - r35, r31
+     - r37, r35, r31
    * - current density on the grid
      - not judged by signoff and not checked
      - -

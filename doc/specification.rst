@@ -24,13 +24,12 @@ This specification describes the design on main. The framing-error count
 of the status word is part of the RTL, and the top is built from synthesis
 around release 1.0's slice. Every flop of the top is on a scan chain
 (Test), and every port's first or last cell stands at its pin (Floorplan).
-Release 1.2 (commit 9610586, run r35) is signed off and is the release.
-Main differs from it in the rate loop's order rule (Rate loop), in the cycle
-in which ``idle`` rises after a block closes (the register map, Status),
-in the input transition limit of the slice's views (Slice port budgets)
-and in the clock balance's aim (Clocks and clock gating). Main's top, built
-in run r36, is not signed off: it misses port skew by 4.5 ps at SS and
-flat ``core_clk`` skew by 32 ps (Clocks and clock gating). Figures are given
+Main is release 1.3 (runs r36 and r37), signed off at both levels. It
+differs from release 1.2 (commit 9610586, run r35) in the rate loop's
+order rule (Rate loop), in the cycle in which ``idle`` rises after a block
+closes (the register map, Status), in the input transition limit of the
+slice's views (Slice port budgets), and in the clock balance's aim and the
+route ECO's skew step (Clocks and clock gating). Figures are given
 with the runs that made them.
 
 Targets
@@ -437,10 +436,10 @@ in ``u_config`` and 8 status bits in ``u_ring``) and the logic that counts,
 saturates and clears. Its counts come from run r35 (``make cell-count``,
 which counts the standard cells of the synthesized and the final database
 by unit, and counts the cells that the flow adds at the top, such as port,
-clock and hold buffers, under ``nce_top``). Main's top, with the rate
-loop's new order reference and the ``idle`` mend, has 19,011 cells after
-synthesis (``u_rate_loop`` 3,525, ``u_ingress`` 1,989) and 29,506 after
-route (run r36, whose record gives every unit).
+clock and hold buffers, under ``nce_top``). Release 1.3's top, with the
+rate loop's new order reference and the ``idle`` mend, has 19,011 cells
+after synthesis (``u_rate_loop`` 3,525, ``u_ingress`` 1,989) and 29,449
+after its route ECO (run r37, whose record gives every unit).
 
 The table counts the top's synthesized netlist by unit, with Yosys ``stat``
 and the ASAP7 Liberty files. A unit's row holds every standard cell under its
@@ -592,7 +591,7 @@ top's own sinks outside the slices' window   none       15 ps   1 ps below, 10 p
 margin                                       50 ps      10 ps
 total, release 1.0                           600 ps     100 ps  440 to 537 ps, 97 ps (r31)
 total, release 1.2                           600 ps     100 ps  458 to 545 ps, 86 ps (r35)
-total, main                                  600 ps     100 ps  454 to 586 ps, 132 ps (r36), missed
+total, release 1.3                           600 ps     100 ps  453 to 536 ps, 83 ps (r37)
 ===========================================  =========  ======  ==================================
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
@@ -622,12 +621,19 @@ with the slices' at 480 to 537 ps, and the skew to 97 ps, 3 ps under the
 limit: the top's sinks still widen the slices' window by 40 ps at its early
 end (``u_ingress/write_en``, which the step left in place), and the skew
 margin stays spent. Release 1.2's top is built again with the same trunk and
-skew step, and the early end of its flat skew is traced in run r34. Main's
-top (run r36), balanced at the middle of the slices' sinks, reads 454 to
-586 ps and misses the skew limit by 32 ps. Its late end is the egress skid
-gate's leaf net, which the route ECO both buffered for clock slew and split
-for skew, and one ingress register on a far leaf sits 50 ps after the port
-registers' mean, 4.5 ps past the port skew limit (run r36 record). The
+skew step, and the early end of its flat skew is traced in run r34. Release
+1.3's top, balanced at the middle of the slices' sinks, came out of
+detailed route at 452 to 580 ps (run r36): the balancing step matches the
+groups' means on estimates before routing, and the egress skid and header
+gate groups of pair 1 came out late as a whole, behind the balancing
+buffers that the step had put ahead of their gates, while the tree had
+hung two ingress port registers on far leaves. The route ECO's skew step now takes
+such buffers out, measured one by one on the routed design, where the
+gate's own enable keeps its setup, and moves a late register that the tree
+hung on a far leaf to a nearer leaf of the same gate; it holds the port
+registers inside a band about their mean as well as the flat window.
+Release 1.3's top reads 453 to 536 ps with the slices' sinks at 475 to
+531 ps, and the skew is 83 ps (run r37). The
 slice's share is checked from its clock pin, with late arrivals at SS and
 no driver on the port, and the flat limits with ``checks/flat_timing.sh`` on
 both routed levels.

@@ -65,6 +65,10 @@ r36    nce_top     route ECO, tool abort        +29.09     -           +12.16   
 r36    nce_slice   release run: signoff PASS    +19.29     0           +5.32      0         0    4,159
 r36    nce_top     release run: FAIL, clocks    +24.80     0           +9.61      0         0    3,857
 r36    nce_top     cb039ec: signoff OPEN        +24.80     0           +9.61      0         0    3,857
+r37    nce_top     first ECO: FAIL, slack       -5.54      -0.006      +4.37      0         0    3,847
+r37    nce_slice   release run: signoff PASS    +19.29     0           +5.32      0         0    4,159
+r37    nce_top     second ECO: FAIL, old row    +27.66     0           +12.73     0         0    3,853
+r37    nce_top     42476b5: signoff PASS        +27.66     0           +12.73     0         0    3,853
 =====  ==========  ===========================  =========  ==========  =========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -107,3 +111,4 @@ Records
    r34_release_1_2
    r35_release_1_2
    r36_rtl_mends_top
+   r37_skew_eco
