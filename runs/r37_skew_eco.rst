@@ -15,10 +15,11 @@ Where the misses came from
 --------------------------
 
 STA on r36's routed top before its route ECO (``5_route.odb`` with the
-ECO's own extraction, ``6_eco_before.spef``, both corners loaded; the
-flow's arrival times read 31 to 43 ps above sign-off's, and each port
-register's distance from the port registers' mean within -2.6 and +3.7 ps
-of sign-off's), the latest clock gate groups at SS::
+ECO's own extraction, ``6_eco_before.spef``, both corners loaded; on
+r36's final top the flow's arrival times read 31 to 43 ps above
+sign-off's, and each port register's distance from the port registers'
+mean within -2.6 and +3.7 ps of sign-off's), the latest clock gate groups
+at SS::
 
    gate                                         sinks   arrival at SS      balancing buffers ahead
    u_egress/gen_pair[1].u_gate_skid             257     524.3 to 579.5 ps  1 (42.8 ps)
@@ -87,8 +88,9 @@ First ECO (db71496)
 -------------------
 
 ``make signoff`` at c363396 in r36's build folder (``/var/cache/scheelite/r36``,
-03:56 to 05:10; the stamps removed the top's results from the route ECO on
-and kept the rest)::
+from 03:56; the stamps removed the top's results from the route ECO on and
+kept the rest; stopped at 05:10 after flat timing, once the top's sign-off
+had failed)::
 
    Skew ECO: 819 port registers, mean 493.1 ps, 452.0 to 549.6 ps at SS; band 456.1 to 530.1 ps
    Skew ECO: 3 gates lose balancing buffers, 56 inputs get hold buffers
@@ -130,7 +132,7 @@ The ECO's detailed route took 40 min (15420 to 0 violations in nine
 passes), the whole ECO step 43 min. On the final database (flow STA at SS)
 ``write_data[6]`` reads 512.5 ps, ``write_data[18]`` 505.6 ps, and the top's
 sinks 453.3 to 536.0 ps. ``make signoff`` at 3a00c9f in the same folder
-(05:12 to 07:00)::
+(from 05:12)::
 
    PASS  stamps (20 stage results removed)
    PASS  top_gds (2803 s)
@@ -141,7 +143,7 @@ sinks 453.3 to 536.0 ps. ``make signoff`` at 3a00c9f in the same folder
    PASS  power_ratio (712 s)
    PASS  regfile_enables, slice_drop_map, top_drop_map, port_cells, cell_count
 
-(the run was stopped in ``make handoff``, whose views would have carried
+(the run was stopped at 06:47 in ``make handoff``, whose views would have carried
 the failing verdict; the hand-off ran again after the sign-off below),
 
 with the clocks check failing only on the pending row::
