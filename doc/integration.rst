@@ -11,7 +11,7 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
-Release 1.3 is main as of run r37. Its RTL mends two faults of release
+Release 1.3 is commit 1fdf45c (runs r36 and r37). Its RTL mends two faults of release
 1.2 in the rate loop's order rule and in the cycle in which ``idle`` rises
 after a block closes (the specification, Rate loop, and the register map,
 Status), its slice views hold the wires into the slices to 320 ps (Slice

@@ -24,8 +24,8 @@ This specification describes the design on main. The framing-error count
 of the status word is part of the RTL, and the top is built from synthesis
 around release 1.0's slice. Every flop of the top is on a scan chain
 (Test), and every port's first or last cell stands at its pin (Floorplan).
-Main is release 1.3 (runs r36 and r37), signed off at both levels. It
-differs from release 1.2 (commit 9610586, run r35) in the rate loop's
+Release 1.3 (commit 1fdf45c, runs r36 and r37) is signed off at both
+levels, and main is release 1.3. It differs from release 1.2 (commit 9610586, run r35) in the rate loop's
 order rule (Rate loop), in the cycle in which ``idle`` rises after a block
 closes (the register map, Status), in the input transition limit of the
 slice's views (Slice port budgets), and in the clock balance's aim and the

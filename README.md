@@ -12,7 +12,8 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Main is release 1.3 (runs r36 and r37): two RTL mends since
+**Status.** Release 1.3 (commit 1fdf45c, runs r36 and r37) is the
+release, and main differs from it only in `make release-1.3`. It has two RTL mends since
 release 1.2 (the rate loop's order reference after long runs of zero
 blocks, and `idle` in the cycle that closes a block), the slice views'
 320 ps input transition limit, a clock balance aimed at the released
@@ -21,9 +22,9 @@ out ahead of late clock gates and moves late registers to a nearer leaf.
 Both levels give SIGNOFF PASS and every project script passes. The slice
 is release 1.0's; the top was placed and routed in run r36 and its route
 ECO run again in run r37 (the build is described there). Releases 1.0
-(82f4aaa, runs r31 and r32), 1.1 (86de4b9, run r33) and 1.2 (9610586, run
-r35) are rebuilt from their own commits by `make release-1.0`,
-`make release-1.1` and `make release-1.2` (below).
+(82f4aaa, runs r31 and r32), 1.1 (86de4b9, run r33), 1.2 (9610586, run
+r35) and 1.3 are rebuilt from their own commits by `make release-1.0`,
+`make release-1.1`, `make release-1.2` and `make release-1.3` (below).
 
 | figure | release 1.2 (r35) | release 1.3 (r37) |
 |---|---|---|
@@ -145,7 +146,8 @@ form of it). Run r37 dropped it (db71496), since in run r36 it made the
 latest sink later; `runs/r37_clock_wire_split.patch`, outside the flow and
 CI, puts that form back with `git apply` on db71496 or later.
 
-`make release-1.0`, `make release-1.1` and `make release-1.2` clone the
+`make release-1.0`, `make release-1.1`, `make release-1.2` and
+`make release-1.3` clone the
 repository into `build/release-VERSION`, check out that release's commit,
 and run its own `make signoff` and `make handoff` there (about five and a
 half hours each). None of them has been run. In such a
