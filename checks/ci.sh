@@ -29,7 +29,7 @@ step unit_coding bash tests/unit/run.sh
 step unit_scaler bash tests/unit/run_scaler.sh
 step unit_port_transitions python3 -m unittest tests/unit/test_port_transitions.py
 step four_state bash tests/four_state/run.sh
-step zero_run bash tests/zero_run/run.sh
+step rtl_runs bash tests/rtl_runs/run.sh
 step slice_function signoff_step signoff/nce_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice
 step top_function signoff_step signoff/nce_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step slice_placement make slice-global-place

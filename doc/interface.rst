@@ -330,12 +330,14 @@ packet word                                        first. A packet never starts 
 ``m_axis`` register against      ``backpressure``  With ``m_axis_tready`` low the beat holds, and the next one
 ``m_axis_tready``                                  waits in a skid register. The monitor checks the hold rule
                                                    in every run.
-rate loop results                -                 When several slices report in one cycle, the latest block
-                                                   wins and the others are dropped. A result whose block is
-                                                   not later than that of the last result in order is
-                                                   dropped. A zero block in order becomes the order
-                                                   reference but is not taken (the specification, Rate
-                                                   loop).
+rate loop results                ``zero_stalls``   When several slices report in one cycle, the latest
+                                                   non-zero block wins, or the latest block when all are
+                                                   zero blocks, and the others are dropped. A result is
+                                                   dropped when its order key (its block, less 16 for a
+                                                   zero block) is not later than the order reference;
+                                                   otherwise its key becomes the reference, and it is
+                                                   taken if it is not a zero block (the specification,
+                                                   Rate loop).
 framing error and                ``framing``       A new framing error wins over ``error_clear`` in the same
 ``error_clear``                                    cycle, so the error stays set. The run checks a clear that
                                                    follows the errors.

@@ -25,7 +25,9 @@ of the status word is part of the RTL, and the top is built from synthesis
 around release 1.0's slice. Every flop of the top is on a scan chain
 (Test), and every port's first or last cell stands at its pin (Floorplan).
 Release 1.3 (commit 1fdf45c, runs r36 and r37) is signed off at both
-levels, and main is release 1.3. It differs from release 1.2 (commit 9610586, run r35) in the rate loop's
+levels. Main differs from it in the rate loop's order rule (Rate loop),
+and its layout is not yet signed off; the figures below are release 1.3's
+unless a run says otherwise. Release 1.3 differs from release 1.2 (commit 9610586, run r35) in the rate loop's
 order rule (Rate loop), in the cycle in which ``idle`` rises after a block
 closes (the register map, Status), in the input transition limit of the
 slice's views (Slice port budgets), and in the clock balance's aim and the
@@ -273,12 +275,14 @@ then ``LOG(x) = 16 h + T[r]`` with
 
 When a slice finishes sizing block ``m``, coded with gain ``G(m)``, it reports
 ``m``, ``G(m)``, ``L``, the peak ``p`` and the zero flag. When two or more
-results arrive in one cycle, the loop considers only the latest block's. A
-result is in order if it is the first since reset, or if ``m`` is later than
-the block of the last result in order (1 to 32767 ahead, modulo 2^16). A
-result in order becomes the order reference, zero blocks included, and the
-loop takes it only if it is not a zero block. A result out of order is
-dropped. Taking a result sets
+results arrive in one cycle, the loop considers only one of them: the latest
+non-zero block's, or the latest block's when all are zero blocks. A result's
+order key is ``m`` for a non-zero block and ``m - 16`` for a zero block
+(modulo 2^16). A result is in order if it is the first since reset, or if its
+key is later than the order reference (1 to 32767 ahead, modulo 2^16). The
+key of a result in order becomes the order reference, and the loop takes the
+result only if it is not a zero block. A result out of order is dropped.
+Taking a result sets
 
 - the block size ``S = 256 (1 + ceil(L / 256))``, counting the header beat
   and the padding;
@@ -301,10 +305,17 @@ before the block's first group is read. A target of 2.2:1 is
 ``B = 8192 / 2.2 = 3724``.
 
 Zero blocks hold the loop because their size does not depend on the gain.
-The next non-zero block is coded with the state from before them. Because
-each of them still moves the order reference, the loop follows the data again
-from the first non-zero result after them, however long the run of zero
-blocks.
+The next non-zero block is coded with the state from before them. Results
+can arrive out of block order, since the slices finish in their crossbar
+order, but a block holds its buffer slot until its slice has read it, its
+result follows the read by the slice's sizing latency, and the buffer has
+eight slots, so no result arrives 16 blocks ahead of the result of an
+earlier block. A zero block's result therefore never makes a
+later non-zero result look old: every non-zero result whose block is later
+than that of the last result taken is taken, and one that is not later is
+dropped. And because zero blocks still move the order reference, to 16
+blocks behind themselves, the loop follows the data again from the first
+non-zero result after them, however long the run of zero blocks.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -909,12 +920,22 @@ netlists, and measures its line and branch coverage and the mutants that it
 catches. The idle run ends with a sweep of core resets, each followed by one
 whole, cut or padded block that closes on core edge 67 to 71 after the
 release, and the status capture over the first snapshot after the reset
-must read ``idle`` 0 while that block is inside. A thirteenth run,
-zero_run, codes eight small FP32 blocks, 32767 zero blocks and two large
-ones, and checks that the last block takes the gain of the one before it
-from the reference model. It takes over half a million cycles, so it runs
-on the RTL in CI (``tests/zero_run/run.sh``) and not in sign-off's bench,
-which also limits the bench to twelve runs. Every status capture is checked against a model of the
+must read ``idle`` 0 while that block is inside. Two more runs
+are on the RTL in CI (``tests/rtl_runs/run.sh``) and not in sign-off's
+bench, which holds twelve runs at most. zero_run codes eight small FP32
+blocks, 32767 zero blocks and two large ones, and checks that the last block
+takes the gain of the one before it from the reference model; it takes over
+half a million cycles. zero_stalls offers 400 FP32 blocks back to back, zero
+blocks at the even places and uniform noise at the odd ones, whose scale
+steps from 1e-3 to 1e3 at block 80 and to 1e6 at block 240, with
+``m_axis_tready`` high in every other cycle until the input has taken the
+last beat and ``loop_shift`` 0. The slices then finish in bursts, and a
+zero block's result can reach the rate loop before that of the noise block
+before it. Every gain is checked against the rate-loop rule, and every
+block that starts after the header of a block of the last step has left must
+have a gain of at most 32, that block's peak cap; its packets are not
+checked against a table, which would not fit the case files over the gains
+that the run takes. Every status capture is checked against a model of the
 framing-error count. The framing and core_reset runs give the count several
 faults, saturation (300 faults read 255), a clearing load in the cycle of a
 fault (which reads 1, and the bench checks at the ports that the load was

@@ -465,10 +465,30 @@ class RateLoop(unittest.TestCase):
             self.assertFalse(loop.take(8 + n, -2000 + n, 136, 0, True))
         after = (loop.state, loop.peak, loop.gain_for(nce.FORMAT_FP32))
         self.assertEqual(before, after)
-        # zero blocks move the order reference
-        self.assertEqual(loop.last_block, 107)
-        self.assertFalse(loop.take(106, 0, 3000, 5, False))
+        # a zero block moves the order reference to 16 blocks behind itself
+        self.assertEqual(loop.reference, 107 - 16)
+        self.assertFalse(loop.take(91, 0, 3000, 5, False))
+        self.assertTrue(loop.take(92, 0, 3000, 5, False))
         self.assertFalse(nce.RateLoop().take(0, 0, 136, 0, True))
+
+    def test_zero_result_before_earlier_block(self):
+        # zero results that arrive ahead of the non-zero block before them
+        # leave it to be taken, and a block not later than the last one taken
+        # is still refused
+        loop = nce.RateLoop(nce.Settings(loop_shift=0))
+        self.assertTrue(loop.take(1, 100, 3000, 5, False))
+        for m in range(3, 41, 2):
+            self.assertFalse(loop.take(m + 1, 0, 136, 0, True))
+            self.assertTrue(loop.take(m, 100 + m, 3000, 5, False), m)
+        self.assertEqual(loop.reference, 39)
+        self.assertFalse(loop.take(38, 0, 3000, 5, False))
+        self.assertFalse(loop.take(39, 0, 3000, 5, False))
+        self.assertFalse(loop.take(40, 0, 136, 0, True))
+        self.assertEqual(loop.reference, 39)
+        # fifteen blocks ahead is within the zero result's 16
+        self.assertFalse(loop.take(56, 0, 136, 0, True))
+        self.assertEqual(loop.reference, 40)
+        self.assertTrue(loop.take(41, 0, 3000, 5, False))
 
     def test_long_zero_run(self):
         # 32767 zero blocks and more leave the loop following the data
@@ -496,11 +516,14 @@ class RateLoop(unittest.TestCase):
         self.assertTrue(loop.take_cycle([(0xFFFF, 10, 3000, 5, False),
                                          (0x0001, 20, 3000, 5, False),
                                          (0x0000, 30, 3000, 5, False)]))
-        self.assertEqual(loop.last_block, 1)
-        # the latest is a zero block, so the others are dropped with it, and
-        # the zero block becomes the order reference
-        self.assertFalse(loop.take_cycle([(2, 0, 3000, 5, False), (3, 0, 136, 0, True)]))
-        self.assertEqual(loop.last_block, 3)
+        self.assertEqual(loop.reference, 1)
+        # a zero block and the non-zero block before it in one cycle: the
+        # non-zero one has the later key and is taken
+        self.assertTrue(loop.take_cycle([(3, 0, 136, 0, True), (2, 50, 3000, 5, False)]))
+        self.assertEqual((loop.reference, loop.state), (2, 50 + ((190 - 187) >> 1)))
+        # zero blocks alone move the reference to the latest key
+        self.assertFalse(loop.take_cycle([(20, 0, 136, 0, True), (21, 0, 136, 0, True)]))
+        self.assertEqual(loop.reference, 5)
 
     def test_peak_cap(self):
         loop = nce.RateLoop(nce.Settings(loop_shift=0))

@@ -58,6 +58,10 @@ Table line b * count + i holds block b at gain lowest + i.
 In zero_run, word 13 is a block that the testbench offers word 14 times
 before its own beats. These copies are not in the files, so that block and
 every later one are numbered word 14 higher than their lines.
+
+In zero_stalls, the table holds gain 0 alone and the bench does not read it:
+the run checks every gain against the rate-loop rule and the gains after
+block word 14, not packets against the table.
 """
 
 
@@ -766,9 +770,36 @@ def run_zero_run():
               gains=gains)
 
 
+def run_zero_stalls():
+    stream = Stream(24)
+    rng = stream.rng
+    # Zero blocks between noise blocks whose scale steps twice; the bench
+    # holds m_axis_tready low in every other cycle, so the slices finish in
+    # bursts and a zero block's result can reach the rate loop before that of
+    # the noise block before it.
+    for n in range(400):
+        if n % 2 == 0:
+            stream.block(fp32(np.zeros(SAMPLES)), FP32)
+            continue
+        amplitude = 1e-3 if n < 80 else 1e3 if n < 240 else 1e6
+        stream.block(fp32(amplitude * rng.uniform(-1.0, 1.0, SAMPLES)), FP32)
+    a = settings(shift=0)
+    blocks = write_run("zero_stalls", stream, [a], 0, 0, events=(0, 240, 0))
+    if len(blocks) != 400:
+        raise AssertionError(f"zero_stalls: {len(blocks)} blocks")
+    # the last step's peak caps its gains at 16 (22 - 20) = 32, and at that
+    # gain no sample saturates
+    for n in range(241, 400, 2):
+        lanes = blocks[n][0]
+        if nce.block_peak(lanes, FP32) != (20, False):
+            raise AssertionError(f"zero_stalls: block {n} has peak {nce.block_peak(lanes, FP32)}")
+        if max(abs(x) for x in nce.scale_block(lanes, FP32, 32)) >= nce.FULL_SCALE:
+            raise AssertionError(f"zero_stalls: block {n} saturates at gain 32")
+
+
 RUNS = [run_workload, run_burst, run_idle, run_quarter, run_formats, run_backpressure,
         run_framing, run_core_reset, run_ring_reset, run_ring_config, run_wrap, run_zeros,
-        run_zero_run]
+        run_zero_run, run_zero_stalls]
 
 
 def main():

@@ -48,6 +48,15 @@ def later(block, reference):
     return 1 <= (block - reference) % 0x10000 <= 32767
 
 
+# A zero block's result moves the order reference only to this many blocks
+# behind itself
+ZERO_KEY_BACK = 16
+
+
+def order_key(m, zero):
+    return (m - (ZERO_KEY_BACK if zero else 0)) & 0xFFFF
+
+
 def block_size(length):
     return 256 * (1 + -(-length // 256))
 
@@ -60,7 +69,7 @@ class RateLoop:
     def reset(self):
         self.taken = False
         self.seen = False
-        self.last_block = 0
+        self.reference = 0
         self.state = 0
         self.peak = 0
 
@@ -70,13 +79,14 @@ class RateLoop:
 
     def take(self, m, gain_m, L, peak, zero):
         """Offer one sizing result. Returns True when it was taken. A result
-        later than the last result in order, or the first one, becomes the
-        order reference, zero blocks included; only a non-zero one is taken."""
-        m &= 0xFFFF
-        if self.seen and not later(m, self.last_block):
+        whose order key (its block, less ZERO_KEY_BACK for a zero block) is
+        later than the order reference, or the first one, makes its key the
+        reference; only a non-zero one is taken."""
+        key = order_key(m, zero)
+        if self.seen and not later(key, self.reference):
             return False
         self.seen = True
-        self.last_block = m
+        self.reference = key
         if zero:
             return False
         settings = self.settings
@@ -88,15 +98,20 @@ class RateLoop:
 
     def take_cycle(self, results):
         """Offer the results that arrive in one cycle, each a tuple
-        (m, gain_m, L, peak, zero). Only the latest block's is considered,
-        even when it is a zero block."""
+        (m, gain_m, L, peak, zero), in slice order. Only one is considered:
+        the latest non-zero block's, or the latest block's when all are zero
+        blocks. Each result replaces the one held so far when it is non-zero
+        and that one is not, or when both are alike and it is later."""
         if not results:
             return False
-        latest = results[0]
+        held = results[0]
         for result in results[1:]:
-            if later(result[0] & 0xFFFF, latest[0] & 0xFFFF):
-                latest = result
-        return self.take(*latest)
+            if bool(result[4]) != bool(held[4]):
+                if held[4]:
+                    held = result
+            elif later(result[0] & 0xFFFF, held[0] & 0xFFFF):
+                held = result
+        return self.take(*held)
 
     def gain_for(self, fmt):
         settings = self.settings

@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# Zero run of the top's bench: over half a million cycles, so it runs here
-# and not among the sign-off bench's runs
+# Runs of the top's bench on the RTL that sign-off's bench, at twelve runs,
+# does not hold: zero_run (over half a million cycles) and zero_stalls. With
+# run names as arguments, only those run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${ZERO_RUN_BUILD:-$root/build/zero_run}
+build=${RTL_RUNS_BUILD:-$root/build/rtl_runs}
+runs=("$@")
+[[ ${#runs[@]} -gt 0 ]] || runs=(zero_run zero_stalls)
 cell_model=${ICG_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 mkdir -p "$build"
 
@@ -30,10 +33,15 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-SP
 
 # The bench reads its cases from the root, as the sign-off bench runs it
 cd "$root"
-started=$SECONDS
-"$build/obj/nce_top_tb" +test=zero_run +period_ns="$period" | tee "$build/sim.log"
-echo "run.sh: zero_run took $((SECONDS - started)) s"
-if grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$build/sim.log" || ! grep -q '^BENCH PASS' "$build/sim.log"; then
-  echo "run.sh: zero_run failed or did not finish" >&2
-  exit 1
-fi
+status=0
+for run in "${runs[@]}"; do
+  started=$SECONDS
+  "$build/obj/nce_top_tb" +test="$run" +period_ns="$period" > "$build/$run.log" 2>&1 || true
+  grep -v '^FIGURE' "$build/$run.log" | tail -n 5
+  echo "run.sh: $run took $((SECONDS - started)) s"
+  if grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$build/$run.log" || ! grep -q '^BENCH PASS' "$build/$run.log"; then
+    echo "run.sh: $run failed or did not finish (log $build/$run.log)" >&2
+    status=1
+  fi
+done
+exit $status

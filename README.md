@@ -13,7 +13,12 @@ spine between them.
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
 **Status.** Release 1.3 (commit 1fdf45c, runs r36 and r37) is the
-release, and main differs from it only in `make release-1.3`. It has two RTL mends since
+release. Main differs from it in the rate loop's order rule: a result is
+ordered by a key, its block less 16 for a zero block, so that a zero block's
+result that arrives before that of the non-zero block before it no longer
+makes that result look old (the specification, Rate loop). Main's layout is
+not yet signed off; the rest of this paragraph and the tables are release
+1.3's. Release 1.3 has two RTL mends since
 release 1.2 (the rate loop's order reference after long runs of zero
 blocks, and `idle` in the cycle that closes a block), the slice views'
 320 ps input transition limit, a clock balance aimed at the released
@@ -100,8 +105,9 @@ The test command, which CI runs on every landing, is
 
 It runs the model's unit tests, checks that the committed test cases are
 what their generator writes, runs the unit benches, the four-state reset
-simulation and the bench's zero_run on the RTL (`tests/zero_run/run.sh`,
-32767 zero blocks, too long for sign-off's bench), runs `signoff run --only lock,design,bench,coverage,mutants` on
+simulation and the bench's zero_run and zero_stalls on the RTL
+(`tests/rtl_runs/run.sh`; sign-off's bench holds twelve runs at most, and
+zero_run's 32767 zero blocks would be too long for it), runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels (the top's with its idle-clock bench), takes the slice through
 global placement and holds it to its floorplan and scan targets
 (`checks/floorplan.py`), and runs `signoff run --early` on the placed slice
