@@ -102,7 +102,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CONSTRAINTS ?= $(CURDIR)/constraints
 
 handoff: HANDOFF ?= $(BUILD)/handoff
-handoff: HANDOFF_RELEASE = 1.3
+handoff: HANDOFF_RELEASE = 1.4
 
 handoff_level = HANDOFF_RUN=$(HANDOFF_SIGNOFF)/$(4) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
   HANDOFF_INPUTS="results/asap7/nce_slice/base/=$(SLICE_RESULTS) \
