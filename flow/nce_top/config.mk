@@ -226,6 +226,10 @@ export NCE_ECO_PORT_SKEW_SKIP = core_clk ring_clk scan_in* scan_out* scan_en tes
 # out and its enable's setup fell by 46.4 ps for a 35.8 ps earlier clock
 # (setup time +4.9 ps, arrival +5.7 ps), to -6.2 ps. Kept beyond the gain:
 export NCE_ECO_GATE_SETUP_ALLOWANCE_PS = 12
+# Port cells further than this from their pins go back beside them in the
+# route ECO (port_cells_eco.tcl): the limit is 10 um, and legalization
+# beside a pin on the die edge lands within a few sites of it
+export NCE_ECO_PORT_CELL_UM = 8
 export POST_DENSITY_FILL_TCL = $(NCE_SCRIPTS)/route_eco.tcl
 
 # Final report

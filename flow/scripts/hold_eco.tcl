@@ -31,13 +31,14 @@
 # buffers taken out, and late registers moved to a nearer leaf.
 
 foreach var {RCX_RULES NCE_SLEW_LIMIT_PS NCE_SLEW_BLOCKS NCE_ECO_SLEW_MARGIN_PS NCE_ECO_SLEW_BUFFER NCE_ECO_CLOCK_SLEW_PS NCE_ECO_CLOCK_BUFFER NCE_ECO_HOLD_MARGIN_PS NCE_ECO_HOLD_BLOCK_MARGIN_PS NCE_HOLD_STEP_PS NCE_HOLD_BUFFER
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
+  NCE_ECO_PORT_CELL_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     error "hold_eco: $var is not set"
   }
 }
 
 source [file join [file dirname [info script]] hold_buffers.tcl]
+source [file join [file dirname [info script]] port_cells_eco.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 5_route.sdc
 set eco_block [ord::get_db_block]
@@ -233,7 +234,13 @@ set eco_skew_plan [skew_eco_plan]
 set eco_skew_count [expr {[llength [dict get $eco_skew_plan early]] + [llength [dict get $eco_skew_plan late]] + [llength [dict get $eco_skew_plan moved]]}]
 puts "Skew ECO: [llength [dict get $eco_skew_plan early]] early leaf drivers, [llength [dict get $eco_skew_plan late]] late gates, [llength [dict get $eco_skew_plan moved]] registers to a nearer leaf"
 
-if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_nets] || $eco_skew_count} {
+# Port cells further than NCE_ECO_PORT_CELL_UM from their pins, read before
+# any edit; the ECO's own buffers are looked at again after its insertions
+set eco_port_far [port_cells_far $eco_block $::env(NCE_ECO_PORT_CELL_UM)]
+puts "Port ECO: [llength $eco_port_far] port cells further than $::env(NCE_ECO_PORT_CELL_UM) um from their pins"
+
+if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_nets] || $eco_skew_count ||
+    [llength $eco_port_far]} {
   # Filler masters, to place the fill again afterwards
   set fill_masters {}
   foreach inst [$eco_block getInsts] {
@@ -267,16 +274,28 @@ if {[llength $eco_short] || [dict size $eco_slew_nets] || [dict size $eco_clock_
   lassign [skew_eco_apply $eco_skew_plan] skew_added skew_removed
   puts "Skew ECO: $skew_added buffers added, $skew_removed balancing buffers taken out"
 
-  # Only the new buffers may move
+  # Port cells onto their pins, then legalized with the new buffers
+  set port_moved {}
+  foreach name [port_cells_to_pins $eco_block [port_cells_far $eco_block $::env(NCE_ECO_PORT_CELL_UM)]] {
+    dict set port_moved $name 1
+  }
+
+  # Only the new buffers and the port cells moved above may move
   set locked {}
   foreach inst [$eco_block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && ![dict exists $port_moved [$inst getName]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  set port_left [port_cells_far $eco_block $::env(NCE_ECO_PORT_CELL_UM)]
+  puts "Port ECO: [dict size $port_moved] port cells moved to their pins, [llength $port_left] still further than $::env(NCE_ECO_PORT_CELL_UM) um"
+  foreach entry $port_left {
+    puts [format "Port ECO: %s of %s still %.2f um from its pin" [[lindex $entry 0] getName] [lindex $entry 2] [lindex $entry 1]]
+  }
 
   set touched 0
   foreach inst [$eco_block getInsts] {
