@@ -25,9 +25,11 @@ of the status word is part of the RTL, and the top is built from synthesis
 around release 1.0's slice. Every flop of the top is on a scan chain
 (Test), and every port's first or last cell stands at its pin (Floorplan).
 Release 1.3 (commit 1fdf45c, runs r36 and r37) is signed off at both
-levels. Main differs from it in the rate loop's order rule (Rate loop),
-and its layout is not yet signed off; the figures below are release 1.3's
-unless a run says otherwise. Release 1.3 differs from release 1.2 (commit 9610586, run r35) in the rate loop's
+levels. Main differs from it in the rate loop's order rule (Rate loop)
+and in the route ECO's port-cell step (Floorplan), and is not signed off:
+run r38 built the order rule from an empty folder and missed only the
+port cells' 10 um, which the new step mends. The figures below are release
+1.3's unless a run says otherwise. Release 1.3 differs from release 1.2 (commit 9610586, run r35) in the rate loop's
 order rule (Rate loop), in the cycle in which ``idle`` rises after a block
 closes (the register map, Status), in the input transition limit of the
 slice's views (Slice port budgets), and in the clock balance's aim and the
@@ -766,7 +768,14 @@ may size them and legalization may shift them by a few sites. ``ring_clk``
 gets its buffer at the pin in the same step (Clocks). Two ports start with
 another cell: ``core_clk`` with the clock trunk's port buffer, which the
 trunk step places 2 um in from the pin, and ``test_mode`` with the root of
-its control tree, which its own step places by the pin.
+its control tree, which its own step places by the pin. Later steps can
+still leave a port's cell further out: hold repair after the tree puts its
+buffer first on an input's net, and legalization shifts the released port
+buffers. The route ECO therefore takes every port's first or last cell that
+stands more than 8 um from its pin onto the pin's point and legalizes it
+there before its detailed route (``port_cells_eco.tcl``,
+``NCE_ECO_PORT_CELL_UM``; run r38 had ten cells at 10.1 to 11.25 um without
+it).
 
 The first cell of an input and the last cell of an output must stand at
 most 10 um from the port's pin on the routed top, measured in x plus y from

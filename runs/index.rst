@@ -69,6 +69,9 @@ r37    nce_top     first ECO: FAIL, slack       -5.54      -0.006      +4.37    
 r37    nce_slice   release run: signoff PASS    +19.29     0           +5.32      0         0    4,159
 r37    nce_top     second ECO: FAIL, old row    +27.66     0           +12.73     0         0    3,853
 r37    nce_top     42476b5: signoff PASS        +27.66     0           +12.73     0         0    3,853
+r38    nce_slice   39ef2e1: signoff PASS        +19.29     0           +5.32      0         0    4,159
+r38    nce_top     global route                 +3.32 GR   0           +22.33 GR  0         -    -
+r38    nce_top     39ef2e1: signoff PASS        +7.51      0           +13.34     0         0    3,794
 =====  ==========  ===========================  =========  ==========  =========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -112,3 +115,4 @@ Records
    r35_release_1_2
    r36_rtl_mends_top
    r37_skew_eco
+   r38_rate_loop_key

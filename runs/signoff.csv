@@ -25,19 +25,19 @@ nce_top,bench_idle_start_ns,921
 nce_top,bench_load_end_ns,1636
 nce_top,bench_load_start_ns,921
 nce_top,bench_samples_per_cycle,16
-nce_top,cell_area_um2,3852.53
+nce_top,cell_area_um2,3793.72
 nce_top,core_area_um2,63947.9
 nce_top,die_area_um2,65050.1
 nce_top,excepted_endpoints,608
 nce_top,exceptions,15
-nce_top,hold_slack_ns,0.012729
+nce_top,hold_slack_ns,0.013337
 nce_top,max_delays_ns,0.909
 nce_top,period_ns,0.909
-nce_top,power_mw,191.217
-nce_top,setup_slack_ns,0.02766
-nce_top,synth_cells,19011
+nce_top,power_mw,191.244
+nce_top,setup_slack_ns,0.007512
+nce_top,synth_cells,19021
 nce_top,timed_endpoints,21636
-nce_top,wire_length_um,376875
+nce_top,wire_length_um,374790
 nce_top-eco1,bench_cycles,3548
 nce_top-eco1,bench_header_latency_cycles,84
 nce_top-eco1,bench_idle_end_ns,6375

@@ -16,9 +16,15 @@ spine between them.
 release. Main differs from it in the rate loop's order rule: a result is
 ordered by a key, its block less 16 for a zero block, so that a zero block's
 result that arrives before that of the non-zero block before it no longer
-makes that result look old (the specification, Rate loop). Main's layout is
-not yet signed off; the rest of this paragraph and the tables are release
-1.3's. Release 1.3 has two RTL mends since
+makes that result look old (the specification, Rate loop). Run r38
+(`runs/r38_rate_loop_key.rst`) built that rule, commit 39ef2e1, with one
+`make signoff` from an empty build folder: both levels give SIGNOFF PASS
+and every project script passes but `make port-cells`, which finds ten
+port cells 10.1 to 11.25 um from their pins (limit 10 um). Main's route ECO
+now puts such cells back beside their pins (commit 94cabf4, tried on r38's
+routed top without routing); its `make signoff` (run r39) had not ended
+when this was written, so main is not signed off. The rest of this
+paragraph and the tables are release 1.3's. Release 1.3 has two RTL mends since
 release 1.2 (the rate loop's order reference after long runs of zero
 blocks, and `idle` in the cycle that closes a block), the slice views'
 320 ps input transition limit, a clock balance aimed at the released
@@ -139,8 +145,9 @@ build folder whose inputs have not changed in content (`flow/stamps.py`).
 Build results go to `build/`.
 
 `make handoff` writes the views of the build into `build/handoff`, on
-main labelled release 1.3 (run r37 wrote them after the top's sign-off at
-42476b5): for each level GDS, the LEF abstract with its supply pins, Liberty at SS, TT and FF,
+main labelled release 1.4, the name that main's build takes once it is
+signed off (run r38 wrote them for 39ef2e1, which is not released; release
+1.3's were written in run r37): for each level GDS, the LEF abstract with its supply pins, Liberty at SS, TT and FF,
 the final netlist and a netlist with supplies, SPEF at the sign-off
 corners, stand-alone SDC for the `func` and `shift` modes, notes, and the IR
 report with the drop maps. The integration notes are
