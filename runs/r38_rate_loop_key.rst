@@ -174,6 +174,43 @@ In r37 a balancing buffer drove the gate's clock pin; here the balancing
 step gave the beat 0 gate none, and the pin hangs on a trunk buffer with
 eight other loads, whose 91 ps edge raises the gate's setup time.
 
+Other figures worse than release 1.3's, with their causes as traced (STA
+with the flow's extraction on run r37's and this run's final tops, unless
+said otherwise):
+
+* Port skew of ``core_clk`` at FF, 27.1 ps against 22.5 ps (at SS 25.4 ps
+  against 37.7 ps, better): the late end at every corner is the core reset
+  synchronizer's second stage, a port register through the reset gating of
+  ``m_axis_tvalid``. It hangs on a leaf of the register trunk's tree whose
+  buffer sits 68.9 ps (cell and wire) below its level-one buffer, and
+  arrives at 527.9 ps at SS and 335.9 ps at FF against 499.6 ps and
+  312.8 ps in r37.
+* Port skew of ``ring_clk`` at SS, 53.7 ps against 52.1 ps (limit 400 ps):
+  the early end ``u_ring/pending`` now sits beside its leaf buffer (0.6 ps
+  of wire against 5.8 ps) and arrives 4.2 ps earlier, while the mean moved
+  0.9 ps.
+* Clock slew at TT, 53.0 ps against 49.7 ps (limit 60 ps), at
+  ``u_egress/gen_pair[1].hdr_q[17]``: the tree hung it on a leaf of 11 sinks
+  and 20.3 fF (9.8 fF in r37), 17.4 ps of wire from the leaf buffer; 57.8 ps
+  at SS against 17.4 ps.
+* Worst signal slew at SS, 293.2 ps against 291.7 ps (limit 320 ps), at
+  ``u_dealer/_3765_/B1``: one BUFx5 from placement's buffering drives a
+  64-load select net of the dealer (50 to 54 fF).
+* Power, 191.24 mW against 191.22 mW: by sign-off's instance power the
+  top's own cells draw 0.03 mW more, ``u_ingress`` 0.19 mW more (3,482
+  cells after route against 3,219) and ``u_input_buffer`` 0.09 mW and the
+  clock cells 0.08 mW less.
+* IR drop at VSS, 1.274% against 1.264%, at the same register file
+  (``u_input_buffer/gen_pair[2].u_file_high``); the register files draw
+  0.025 mW more and ``u_ingress`` beside them in the spine 0.19 mW more.
+  Not traced further.
+* Output transition by STA, 101.2 ps against 96.2 ps, at
+  ``m_axis_tdata[149]``, whose port buffer stands 9.16 um from its pin;
+  the new port-cell step moves it (over 8 um).
+* Cells after synthesis, 19,021 against 19,011: ``u_rate_loop`` 3,535
+  against 3,525, the order key's subtraction and the choice's select on the
+  zero flags.
+
 Port cells
 ----------
 
