@@ -24,7 +24,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: FORCE all ci pictures four-state scan-shift vt-share gated-flops model-test cases floorplan place slice-global-place \
   slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final release-1.0 release-1.1 release-1.2 release-1.3 port-transitions port-cells cell-count \
+  top-synth top-floorplan top-place top-cts top-grt top-route stamps top-final release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 port-transitions port-cells cell-count \
   signoff flat-timing power-ratio regfile-enables top-abstract handoff bump-sources slice-routed-picture top-routed-picture clean-slice clean-top
 
 all: place
@@ -271,8 +271,9 @@ RELEASE_COMMIT_1.0 := 82f4aaa
 RELEASE_COMMIT_1.1 := 86de4b9
 RELEASE_COMMIT_1.2 := 9610586
 RELEASE_COMMIT_1.3 := 1fdf45c
+RELEASE_COMMIT_1.4 := 94cabf4
 
-release-1.0 release-1.1 release-1.2 release-1.3: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
 	rm -rf $(BUILD)/release-$*
 	git clone -q --no-checkout $(CURDIR) $(BUILD)/release-$*
 	git -C $(BUILD)/release-$* checkout -q $(RELEASE_COMMIT_$*)

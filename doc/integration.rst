@@ -11,6 +11,15 @@ abstract, Liberty views at the slow, typical and fast corners, the netlist,
 SPEF and the SDC of both modes, for the top and for the slice, and the IR
 report described below.
 
+Release 1.4 is commit 94cabf4 (run r39). Its RTL mends release 1.3's rate
+loop, which dropped a non-zero block's result when a zero block's result
+after it reached the loop first (the specification, Rate loop), and its
+route ECO puts every port cell that stands over 8 um from its pin back
+beside it. Both levels were built by one ``make signoff`` of 94cabf4 on a
+clean clone with an empty build folder: both give SIGNOFF PASS and every
+project script passes. Its figures are given below with run r39; the
+slice's equal release 1.0's.
+
 Release 1.3 is commit 1fdf45c (runs r36 and r37). Its RTL mends two faults of release
 1.2 in the rate loop's order rule and in the cycle in which ``idle`` rises
 after a block closes (the specification, Rate loop, and the register map,
@@ -235,6 +244,12 @@ sink of both levels, at SS only.
 =========================================  =======  =============  ========  ========  ======
 figure                                     release  SS             TT        FF        run
 =========================================  =======  =============  ========  ========  ======
+``core_clk``, mean at the port registers   1.4      465.4 ps       356.3 ps  295.5 ps  r39
+``ring_clk``, mean at the port registers   1.4      186.4 ps       142.4 ps  117.6 ps  r39
+``core_clk``, worst port register off it   1.4      25.1 ps        26.3 ps   26.9 ps   r39
+``core_clk``, flat, every sink             1.4      474 to 540 ps  not run   not run   r39
+``core_clk``, flat skew                    1.4      65 ps          not run   not run   r39
+``ring_clk``, flat, every sink             1.4      142 to 209 ps  not run   not run   r39
 ``core_clk``, mean at the port registers   1.3      458.1 ps       350.9 ps  291.5 ps  r37
 ``ring_clk``, mean at the port registers   1.3      187.4 ps       142.7 ps  117.7 ps  r37
 ``core_clk``, worst port register off it   1.3      37.7 ps        28.1 ps   22.5 ps   r37
@@ -313,7 +328,9 @@ at SS, and the beat gates' enables +6.5 ps at their worst
 (``gen_beat[0]``). The stream inputs that run from the south edge up the spine
 are the top's thinnest setup margin (run r35 record). In release 1.3 the
 top's worst setup path is ``s_axis_tvalid`` into ``u_ingress/slot_full[6]``
-at +27.7 ps at SS (run r37).
+at +27.7 ps at SS (run r37). In release 1.4 it is ``s_axis_tvalid`` into the
+enable of the ingress beat 0 clock gate at +5.9 ps at SS (run r39), whose
+clock pin takes a slow edge from the trunk (the run r39 record).
 
 Output port transitions
 -----------------------
@@ -328,6 +345,8 @@ parasitics:
 ===========================  =====================  ================  ======  =====
 reading                      worst port             transition at SS  limit   run
 ===========================  =====================  ================  ======  =====
+slow Liberty view, 10 fF     ``scan_out[36]``       80.3 ps           320 ps  r39
+STA on the routed top        ``m_axis_tdata[176]``  98.3 ps           320 ps  r39
 slow Liberty view, 10 fF     ``scan_out[34]``       80.8 ps           320 ps  r37
 STA on the routed top        ``m_axis_tdata[231]``  96.2 ps           320 ps  r37
 slow Liberty view, 10 fF     ``scan_out[39]``       79.8 ps           320 ps  r35
@@ -347,7 +366,8 @@ and its timing views give every input pin the kit's 320 ps transition
 limit, so the top's repair and sign-off hold the wires into the slices to
 it. A chip that places the slice itself must do the same. On release
 1.3's top the worst slice input pin reads 275.2 ps at SS
-(``u_slice3/scan_in[5]``, run r37, STA on the flow's extraction). Release 1.2's views had no such limit, and its top left
+(``u_slice3/scan_in[5]``, run r37, STA on the flow's extraction), and on
+release 1.4's 284.9 ps (``u_slice3/in_gain[12]``, run r39). Release 1.2's views had no such limit, and its top left
 ``u_slice3/scan_in[2]`` at 419.7 ps (run r35).
 
 Resets
@@ -524,7 +544,10 @@ Open items and what was not checked
      - state
      - run
    * - release run
-     - Release 1.3: no ``make signoff`` from an empty folder at one
+     - Release 1.4: one ``make signoff`` of 94cabf4 on a clean clone with
+       an empty build folder gives SIGNOFF PASS at both levels and every
+       project script passes (r39); ``make release-1.4`` itself has not
+       been run. Release 1.3: no ``make signoff`` from an empty folder at one
        commit. The slice and the top up to detailed route were built in
        run r36 at three commits with the same stage inputs, and run r37
        built the top again from its route ECO on; the top's sign-off at
@@ -539,9 +562,12 @@ Open items and what was not checked
        Release 1.0's run (r31) had been taken up at the top's final report
        after later commits, and release 1.1's clean-checkout run (r33)
        began at one commit and took later ones by fast-forward.
-     - r37, r36, r35, r34, r31, r33
+     - r39, r37, r36, r35, r34, r31, r33
    * - top hold margins
-     - release 1.3: +12.7 ps at FF in sign-off
+     - release 1.4: +13.6 ps at FF in sign-off
+       (``u_config/status_snapshot[46]`` to ``u_egress/packets_out[2]/SI``)
+       and +5 ps in flat timing; setup +5.9 ps at SS in sign-off and +6 ps
+       flat. Release 1.3: +12.7 ps at FF in sign-off
        (``u_egress/gen_pair[1].skid_q[206]`` to ``head_q[206]``) and +5 ps
        in flat timing; setup +27.7 ps at SS in sign-off and +18 ps flat.
        Release 1.2: +13.6 ps at FF in sign-off and +5 ps in flat timing;
@@ -550,22 +576,23 @@ Open items and what was not checked
        +0 ps in flat timing (``scan_in[17]`` into ``u_slice1``, no
        endpoint under zero). Release 1.1: +0.65 ps in sign-off, +0.7 ps flat
        (``s_axis_tdata[116]``)
-     - r37, r35, r31, r33
+     - r39, r37, r35, r31, r33
    * - flat core_clk skew
-     - release 1.3: 83 ps against 100 ps (453 to 536 ps). Release 1.2: 86 ps against 100 ps (458 to 545 ps). The early end
+     - release 1.4: 65 ps against 100 ps (474 to 540 ps). Release 1.3: 83 ps against 100 ps (453 to 536 ps). Release 1.2: 86 ps against 100 ps (458 to 545 ps). The early end
        of release 1.1's window is traced in run r34. Release 1.0: 97 ps, with the top's own sinks
        widening the slices' window by 40 ps at its early end
        (``u_ingress/write_en``). Release 1.1: 96 ps
-     - r37, r35, r34, r31, r33
+     - r39, r37, r35, r34, r31, r33
    * - output-port transitions and port cells
-     - release 1.3: worst output 96.2 ps by STA and 80.8 ps in the view,
+     - release 1.4: worst output 98.3 ps by STA and 80.3 ps in the view,
+       farthest port cell 8.0 um from its pin. Release 1.3: worst output 96.2 ps by STA and 80.8 ps in the view,
        farthest port cell 8.6 um from its pin. Release 1.2: worst output 89.8 ps by STA and 79.8 ps in the view
        (``make port-transitions``), farthest port cell 6.2 um from its pin
        (``make port-cells``). Releases 1.0 and
        1.1: five output ports over 320 ps at SS into 10 fF, the worst
        ``scan_out[23]`` at 402 ps, whose buffer stood 115 um from its port
        and met its own slew only by an LVT swap in the final report
-     - r37, r35, r31
+     - r39, r37, r35, r31
    * - current density on the grid
      - not judged by signoff and not checked
      - -

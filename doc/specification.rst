@@ -24,12 +24,11 @@ This specification describes the design on main. The framing-error count
 of the status word is part of the RTL, and the top is built from synthesis
 around release 1.0's slice. Every flop of the top is on a scan chain
 (Test), and every port's first or last cell stands at its pin (Floorplan).
-Release 1.3 (commit 1fdf45c, runs r36 and r37) is signed off at both
-levels. Main differs from it in the rate loop's order rule (Rate loop)
-and in the route ECO's port-cell step (Floorplan), and is not signed off:
-run r38 built the order rule from an empty folder and missed only the
-port cells' 10 um, which the new step mends. The figures below are release
-1.3's unless a run says otherwise. Release 1.3 differs from release 1.2 (commit 9610586, run r35) in the rate loop's
+Release 1.4 (commit 94cabf4, run r39) is signed off at both levels from
+one ``make signoff`` of that commit on a clean checkout with an empty build
+folder, and main is release 1.4. It differs from release 1.3 (commit
+1fdf45c, runs r36 and r37) in the rate loop's order rule (Rate loop) and in
+the route ECO's port-cell step (Floorplan). Release 1.3 differs from release 1.2 (commit 9610586, run r35) in the rate loop's
 order rule (Rate loop), in the cycle in which ``idle`` rises after a block
 closes (the register map, Status), in the input transition limit of the
 slice's views (Slice port budgets), and in the clock balance's aim and the
@@ -452,7 +451,9 @@ by unit, and counts the cells that the flow adds at the top, such as port,
 clock and hold buffers, under ``nce_top``). Release 1.3's top, with the
 rate loop's new order reference and the ``idle`` mend, has 19,011 cells
 after synthesis (``u_rate_loop`` 3,525, ``u_ingress`` 1,989) and 29,449
-after its route ECO (run r37, whose record gives every unit).
+after its route ECO (run r37, whose record gives every unit). Release
+1.4's top, with the rate loop's order key, has 19,021 cells after synthesis
+(``u_rate_loop`` 3,535) and 28,721 after its route ECO (run r39).
 
 The table counts the top's synthesized netlist by unit, with Yosys ``stat``
 and the ASAP7 Liberty files. A unit's row holds every standard cell under its
@@ -605,6 +606,7 @@ margin                                       50 ps      10 ps
 total, release 1.0                           600 ps     100 ps  440 to 537 ps, 97 ps (r31)
 total, release 1.2                           600 ps     100 ps  458 to 545 ps, 86 ps (r35)
 total, release 1.3                           600 ps     100 ps  453 to 536 ps, 83 ps (r37)
+total, release 1.4                           600 ps     100 ps  474 to 540 ps, 65 ps (r39)
 ===========================================  =========  ======  ==================================
 
 The trunk's share is 16 ps above its latest pin. That covers the step from
@@ -646,7 +648,8 @@ gate's own enable keeps its setup, and moves a late register that the tree
 hung on a far leaf to a nearer leaf of the same gate; it holds the port
 registers inside a band about their mean as well as the flat window.
 Release 1.3's top reads 453 to 536 ps with the slices' sinks at 475 to
-531 ps, and the skew is 83 ps (run r37). The
+531 ps, and the skew is 83 ps (run r37); release 1.4's reads 474 to 540 ps,
+and the skew is 65 ps (run r39). The
 slice's share is checked from its clock pin, with late arrivals at SS and
 no driver on the port, and the flat limits with ``checks/flat_timing.sh`` on
 both routed levels.
@@ -775,7 +778,7 @@ buffers. The route ECO therefore takes every port's first or last cell that
 stands more than 8 um from its pin onto the pin's point and legalizes it
 there before its detailed route (``port_cells_eco.tcl``,
 ``NCE_ECO_PORT_CELL_UM``; run r38 had ten cells at 10.1 to 11.25 um without
-it).
+it; release 1.4's farthest is 7.99 um, run r39).
 
 The first cell of an input and the last cell of an output must stand at
 most 10 um from the port's pin on the routed top, measured in x plus y from

@@ -72,6 +72,9 @@ r37    nce_top     42476b5: signoff PASS        +27.66     0           +12.73   
 r38    nce_slice   39ef2e1: signoff PASS        +19.29     0           +5.32      0         0    4,159
 r38    nce_top     global route                 +3.32 GR   0           +22.33 GR  0         -    -
 r38    nce_top     39ef2e1: signoff PASS        +7.51      0           +13.34     0         0    3,794
+r39    nce_slice   94cabf4: signoff PASS        +19.29     0           +5.32      0         0    4,159
+r39    nce_top     global route                 +3.32 GR   0           +22.33 GR  0         -    -
+r39    nce_top     94cabf4: signoff PASS        +5.87      0           +13.55     0         0    3,794
 =====  ==========  ===========================  =========  ==========  =========  ========  ===  ==============
 
 Overflow and DRC are not measured before routing, and hold before the clock
@@ -116,3 +119,4 @@ Records
    r36_rtl_mends_top
    r37_skew_eco
    r38_rate_loop_key
+   r39_release_1_4

@@ -243,7 +243,8 @@ every other cell locked, as in the ECO)::
    after: moved 53, left 0
    worst after 7.992 s_axis_tdata[164]
 
-and ``check_placement`` reported nothing. Run r39 is ``make signoff`` of
-94cabf4 from an empty build folder.
+and ``check_placement`` reported nothing. Run r39
+(``runs/r39_release_1_4.rst``) is ``make signoff`` of 94cabf4 from an
+empty build folder, with the step in its route ECO.
 
 Not run or not checked here: ``make release-1.0`` to ``make release-1.3``.

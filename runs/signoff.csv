@@ -30,14 +30,14 @@ nce_top,core_area_um2,63947.9
 nce_top,die_area_um2,65050.1
 nce_top,excepted_endpoints,608
 nce_top,exceptions,15
-nce_top,hold_slack_ns,0.013337
+nce_top,hold_slack_ns,0.01355
 nce_top,max_delays_ns,0.909
 nce_top,period_ns,0.909
-nce_top,power_mw,191.244
-nce_top,setup_slack_ns,0.007512
+nce_top,power_mw,191.246
+nce_top,setup_slack_ns,0.00587
 nce_top,synth_cells,19021
 nce_top,timed_endpoints,21636
-nce_top,wire_length_um,374790
+nce_top,wire_length_um,374585
 nce_top-eco1,bench_cycles,3548
 nce_top-eco1,bench_header_latency_cycles,84
 nce_top-eco1,bench_idle_end_ns,6375

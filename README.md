@@ -12,90 +12,82 @@ spine between them.
 
 <img src="runs/img/nce_top_routed.png" width="360" alt="nce_top routed: four slice partitions either side of the spine">
 
-**Status.** Release 1.3 (commit 1fdf45c, runs r36 and r37) is the
-release. Main differs from it in the rate loop's order rule: a result is
-ordered by a key, its block less 16 for a zero block, so that a zero block's
-result that arrives before that of the non-zero block before it no longer
-makes that result look old (the specification, Rate loop). Run r38
-(`runs/r38_rate_loop_key.rst`) built that rule, commit 39ef2e1, with one
-`make signoff` from an empty build folder: both levels give SIGNOFF PASS
-and every project script passes but `make port-cells`, which finds ten
-port cells 10.1 to 11.25 um from their pins (limit 10 um). Main's route ECO
-now puts such cells back beside their pins (commit 94cabf4, tried on r38's
-routed top without routing); its `make signoff` (run r39) had not ended
-when this was written, so main is not signed off. The rest of this
-paragraph and the tables are release 1.3's. Release 1.3 has two RTL mends since
-release 1.2 (the rate loop's order reference after long runs of zero
-blocks, and `idle` in the cycle that closes a block), the slice views'
-320 ps input transition limit, a clock balance aimed at the released
-slice's insertion, and a route ECO whose skew step takes balancing buffers
-out ahead of late clock gates and moves late registers to a nearer leaf.
-Both levels give SIGNOFF PASS and every project script passes. The slice
-is release 1.0's; the top was placed and routed in run r36 and its route
-ECO run again in run r37 (the build is described there). Releases 1.0
-(82f4aaa, runs r31 and r32), 1.1 (86de4b9, run r33), 1.2 (9610586, run
-r35) and 1.3 are rebuilt from their own commits by `make release-1.0`,
-`make release-1.1`, `make release-1.2` and `make release-1.3` (below).
+**Status.** Release 1.4 (commit 94cabf4, runs r38 and r39) is the
+release, and main differs from it only in documents, run records and
+`make release-1.4`. It mends release 1.3's rate loop: a result is ordered
+by a key, its block less 16 for a zero block, so that a zero block's result
+that reaches the loop before that of the non-zero block before it no longer
+makes that result look old (the specification, Rate loop); and its route
+ECO puts every port cell that stands more than 8 um from its pin back
+beside it. Both levels were built by one `make signoff` of 94cabf4 on a
+clean clone with an empty build folder (run r39, `runs/r39_release_1_4.rst`):
+both give SIGNOFF PASS and every project script passes. Run r38
+(`runs/r38_rate_loop_key.rst`) built the order key alone (39ef2e1) the same
+way and missed only the port cells' 10 um. Releases 1.0 (82f4aaa, runs r31
+and r32), 1.1 (86de4b9, run r33), 1.2 (9610586, run r35), 1.3 (1fdf45c,
+runs r36 and r37) and 1.4 are rebuilt from their own commits by
+`make release-1.0` to `make release-1.4` (below).
 
-| figure | release 1.2 (r35) | release 1.3 (r37) |
+| figure | release 1.3 (r37) | release 1.4 (r39) |
 |---|---|---|
 | top sign-off | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
-| setup at SS, hold at FF (sign-off) | +6.00 ps, +13.62 ps | +27.66 ps, +12.73 ps |
-| port skew, core_clk at SS | 21.2 ps | 37.7 ps (limit 45.45 ps) |
-| flat setup and hold | +6 ps at SS, +5 ps at FF | +18 ps at SS, +5 ps at FF |
-| flat insertion and skew | 458 to 545 ps, 86 ps | 453 to 536 ps, 83 ps |
-| worst slice input pin transition at SS | 419.7 ps (`u_slice3/scan_in[2]`) | 275.2 ps (`u_slice3/scan_in[5]`) |
-| top power at full load | 191.03 mW | 191.22 mW |
+| setup at SS, hold at FF (sign-off) | +27.66 ps, +12.73 ps | +5.87 ps, +13.55 ps |
+| port skew, core_clk at SS, TT, FF | 37.7, 28.1, 22.5 ps | 25.1, 26.3, 26.9 ps (limit 45.45 ps) |
+| flat setup and hold | +18 ps at SS, +5 ps at FF | +6 ps at SS, +5 ps at FF |
+| flat insertion and skew | 453 to 536 ps, 83 ps | 474 to 540 ps, 65 ps |
+| worst slice input pin transition at SS | 275.2 ps (`u_slice3/scan_in[5]`) | 284.9 ps (`u_slice3/in_gain[12]`) |
+| top power at full load | 191.22 mW | 191.25 mW |
+| farthest port cell | 8.59 um | 7.99 um |
 
-The run record `runs/r37_skew_eco.rst` gives the causes of the figures
-that are worse than release 1.2's.
+The run record `runs/r39_release_1_4.rst` gives the causes of the figures
+that are worse than release 1.3's.
 
 The table below gives each target with the figure measured and the run in
-`runs/` that gave it; rows naming r37 are release 1.3's, the others
-release 1.0's, 1.1's or 1.2's, where the design they measure did not change.
+`runs/` that gave it; rows naming r39 are release 1.4's, the others
+release 1.0's to 1.3's, where the design they measure did not change.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26, r31, r35, r37 |
-| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26, r31, r35, r37 |
-| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26, r30, r31, r35, r37 |
-| top sign-off | SIGNOFF PASS | PASS: 29 checks at 42476b5 on the build of `make signoff` of 3a00c9f, whose stages up to the route ECO are run r36's | r37 |
-| setup and hold at the top | met at every corner | setup +27.66 ps at SS (func, `s_axis_tvalid` to `u_ingress/slot_full[6]`), hold +12.73 ps at FF (`u_egress/gen_pair[1].skid_q[206]` to `head_q[206]`) | r37 |
-| top power | - | 191.22 mW at full load over the block (signoff power) | r37 |
-| cells of the top | 13,000 planned | 18,918 standard cells after synthesis in release 1.0 (r32); 19,011 after synthesis and 29,449 after route in release 1.3, slices and register files aside | r32, r37 |
-| clock insertion, flat | at most 600 ps at SS | 453 to 536 ps (`make flat-timing`) | r37 |
-| clock skew, flat | at most 100 ps at SS | 83 ps on core_clk, 71 ps on ring_clk | r37 |
-| flat timing slack | met at SS and FF | setup +18 ps at SS, hold +5 ps at FF, both modes | r37 |
-| cells per slice | 26,000 planned | 27,726 standard cells after synthesis, register files aside | r32 |
+| throughput | 16 samples per cycle | 16.0 in the full-load bench run | signoff bench, r26, r31, r35, r37, r39 |
+| header latency | at most 90 cycles | 84, worst over the full-load run | signoff bench, r26, r31, r35, r37, r39 |
+| slice sign-off | SIGNOFF PASS | PASS: 28 checks, setup +19.29 ps at SS, hold +5.32 ps at TT | r26, r30, r31, r35, r37, r39 |
+| top sign-off | SIGNOFF PASS | PASS: 29 checks, in `make signoff` of 94cabf4 from an empty build folder | r39 |
+| setup and hold at the top | met at every corner | setup +5.87 ps at SS (func, `s_axis_tvalid` to the enable of `u_ingress/gen_beat[0].u_gate_beat`), hold +13.55 ps at FF (`u_config/status_snapshot[46]` to `u_egress/packets_out[2]/SI`) | r39 |
+| top power | - | 191.25 mW at full load over the block (signoff power) | r39 |
+| cells of the top | 13,000 planned | 18,918 standard cells after synthesis in release 1.0 (r32); 19,021 after synthesis and 28,721 after route in release 1.4, slices and register files aside | r32, r39 |
+| clock insertion, flat | at most 600 ps at SS | 474 to 540 ps (`make flat-timing`) | r39 |
+| clock skew, flat | at most 100 ps at SS | 65 ps on core_clk, 68 ps on ring_clk | r39 |
+| flat timing slack | met at SS and FF | setup +6 ps at SS, hold +5 ps at FF, both modes | r39 |
+| cells per slice | 26,000 planned | 27,726 standard cells after synthesis, register files aside | r32, r39 |
 | slice outline | square, 54% utilization at RTL freeze | 103.14 um square, 53.7% as sized | r04, r26 |
 | top outline | from the plan | 280.80 x 231.66 um with a 60 um spine | r26 |
-| SLVT share | at most 25% | 0% at both levels | r37 |
-| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r37 |
-| idle and quarter-load power | 15% and 40% of full load | top 11.4% and 39.8%, slices 1.8% and 33.3%, all 3.8% and 34.7% (`make power-ratio`) | r37 |
-| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r37 |
-| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS (r26); top 1.51% VDD, 1.26% VSS (r37); sum at 1.25 times 2.39% and 2.15% (r26) | r26, r37 |
-| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600 in release 1.0, 602 in releases 1.2 and 1.3, every flop but 14 synchronizer flops); shift passes on the final netlists | r26, r31, r37 |
-| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 (r26); top 28 of 30 and 17 of 20 (r31), 29 of 30 and 19 of 20 with the idle-clock bench (r33 to r37) | r26, r31, r37 |
-| output transitions | at most 320 ps at SS into 10 fF, no LVT swap for it | release 1.3: 96.2 ps by STA at the port, 80.8 ps in the slow view (`make port-transitions`); release 1.2: 89.8 ps and 79.8 ps; release 1.1: 391.9 ps | r37, r35, r33 |
-| port cells | within 10 um of their pins | release 1.3: farthest 8.59 um (`make port-cells`); release 1.2: 6.22 um; release 1.1: 164.8 um | r37, r35, r33 |
-| coverage | 90% of lines and branches | signoff coverage passes at both levels | r26, r37 |
+| SLVT share | at most 25% | 0% at both levels | r39 |
+| clock gating | 90% of flops behind leaf gates | slice 99.5%, top 98.2% | r39 |
+| idle and quarter-load power | 15% and 40% of full load | top 11.3% and 39.7%, slices 1.8% and 33.3%, all 3.8% and 34.7% (`make power-ratio`) | r39 |
+| register-file enables | only with an access, none at idle | 24,512 enabled cycles, each with an access; none at idle | r39 |
+| static IR drop | slice 0.5%, top 1.9% at full-load power | slice 0.40% VDD, 0.46% VSS (r26); top 1.50% VDD, 1.27% VSS (r39); sum at 1.25 times 2.39% and 2.15% (r26) | r26, r39 |
+| scan | 8 chains a level, at most 700 flops | slice 8 (longest 507), top 40 with the slices' (longest 600 in release 1.0, 602 in releases 1.2 to 1.4, every flop but 14 synchronizer flops); shift passes on the final netlists | r26, r31, r39 |
+| mutants | 85% of all, 70% in control logic | slice 30 of 30 and 19 of 20 (r26, r39); top 28 of 30 and 17 of 20 (r31), 29 of 30 and 19 of 20 with the idle-clock bench (r33 to r39) | r26, r31, r39 |
+| output transitions | at most 320 ps at SS into 10 fF, no LVT swap for it | release 1.4: 98.3 ps by STA at the port, 80.3 ps in the slow view (`make port-transitions`); release 1.3: 96.2 ps and 80.8 ps; release 1.1: 391.9 ps | r39, r37, r33 |
+| port cells | within 10 um of their pins | release 1.4: farthest 7.99 um (`make port-cells`); release 1.3: 8.59 um; release 1.1: 164.8 um | r39, r37, r33 |
+| coverage | 90% of lines and branches | signoff coverage passes at both levels | r26, r39 |
 
-Standard cells of the top by unit in release 1.3 (run r37, `make cell-count`;
+Standard cells of the top by unit in release 1.4 (run r39, `make cell-count`;
 cells that the flow adds at the top, such as port, clock and hold buffers,
 count under `nce_top`):
 
 | unit | after synthesis | after route |
 |---|---|---|
-| `u_ingress` | 1,989 | 3,219 |
-| `u_input_buffer` | 1,065 | 3,145 |
-| `u_dealer` | 4,007 | 3,844 |
-| `u_rate_loop` | 3,525 | 3,378 |
-| `u_egress` | 6,801 | 6,454 |
-| `u_config` | 553 | 477 |
-| `u_ring` | 1,015 | 947 |
-| reset synchronizers | 12 | 20 |
-| `nce_top` | 44 | 7,965 |
-| total | 19,011 | 29,449 |
+| `u_ingress` | 1,989 | 3,482 |
+| `u_input_buffer` | 1,065 | 3,073 |
+| `u_dealer` | 4,007 | 3,807 |
+| `u_rate_loop` | 3,535 | 3,392 |
+| `u_egress` | 6,801 | 6,266 |
+| `u_config` | 553 | 480 |
+| `u_ring` | 1,015 | 927 |
+| reset synchronizers | 12 | 21 |
+| `nce_top` | 44 | 7,273 |
+| total | 19,021 | 28,721 |
 
 ## Using it
 
@@ -145,9 +137,8 @@ build folder whose inputs have not changed in content (`flow/stamps.py`).
 Build results go to `build/`.
 
 `make handoff` writes the views of the build into `build/handoff`, on
-main labelled release 1.4, the name that main's build takes once it is
-signed off (run r38 wrote them for 39ef2e1, which is not released; release
-1.3's were written in run r37): for each level GDS, the LEF abstract with its supply pins, Liberty at SS, TT and FF,
+main labelled release 1.4 (run r39 wrote them in its `make signoff` of
+94cabf4): for each level GDS, the LEF abstract with its supply pins, Liberty at SS, TT and FF,
 the final netlist and a netlist with supplies, SPEF at the sign-off
 corners, stand-alone SDC for the `func` and `shift` modes, notes, and the IR
 report with the drop maps. The integration notes are
@@ -159,11 +150,12 @@ form of it). Run r37 dropped it (db71496), since in run r36 it made the
 latest sink later; `runs/r37_clock_wire_split.patch`, outside the flow and
 CI, puts that form back with `git apply` on db71496 or later.
 
-`make release-1.0`, `make release-1.1`, `make release-1.2` and
-`make release-1.3` clone the
+`make release-1.0` to `make release-1.4` clone the
 repository into `build/release-VERSION`, check out that release's commit,
-and run its own `make signoff` and `make handoff` there (about five and a
-half hours each). None of them has been run. In such a
+and run its own `make signoff` and `make handoff` there (three and a
+quarter to five and a half hours each: release 1.4's `make signoff`, which
+ends with its hand-off, took about 3 h 30 min in run r39 on a clean
+clone). None of the targets has been run. In such a
 clone signoff finds no locked copy of the specification's limits beside the
 checkout, so its lock item reads N/A and compares nothing (tried with
 `signoff run --only lock` in clones of both commits).
