@@ -48,8 +48,8 @@ are pinned. The route ECO differs by the port-cell step::
    Hold ECO: wires of 31117 nets removed, guides kept
    Setup swap after, 0 cells swapped: worst slack max 6.47, worst slack min 11.18
 
-The ECO's detailed route went from 18,378 violations to 0 in nine passes,
-six of them left for the stubborn-tiles pass. Sign-off::
+The ECO's detailed route went from 18,378 violations to 0 in nine passes;
+the last six cleared in the stubborn-tiles pass. Sign-off::
 
    setup/func/SS  0.00587 ns (at least 0), s_axis_tvalid to u_ingress/gen_beat[0].u_gate_beat/g_x1.u_cell/ENA
    hold/func/FF   0.01355 ns (at least 0), u_config/status_snapshot[46]$_DFF_P_/QN to u_egress/packets_out[2]$_SDFFE_PP0P_/SI
